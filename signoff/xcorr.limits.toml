@@ -84,8 +84,13 @@ figure = "lane_cycles_per_set"
 value = "bench_lanes * bench_sustained_cycles / bench_sustained_sets"
 max = 1920
 
-# outline fixed at RTL freeze: 3197.76 x 2131.92 um, 1.5:1 at 62% starting utilization
+# sample rate carried: 24 lanes or more, 1.875 MS/s at 150 MHz
+[[goal]]
+figure = "set_cycles"
+value = "bench_sustained_cycles / bench_sustained_sets"
+max = 80
+
+# outline, macros included, within 7 mm2 until the 2.0 RTL freeze fixes it
 [[goal]]
 figure = "die_area_um2"
-min = 6817300
-max = 6817400
+max = 7000000

@@ -53,3 +53,4 @@ S-L3,working tree; L3 layout; sign-off slack,sign-off slack,0.230,0.000,0.061,0,
 L4,d87b149; L3 with a routed repair margin of 0.05 ns,ECO on routed layout,0.192 (views),0.000,0.054 (views),0,0,4248715
 F1,8e224a9 clean checkout; make signoff with --record; layout identical to L4,whole sign-off and own checks,0.106 (shift) 0.193 (func),0.000,0.061,0,0,4248715
 F2,8e224a9 clean checkout after F1; signoff run --release,release sign-off,0.106 (shift) 0.193 (func),0.000,0.061,0,0,4248715
+B24,8e224a9 RTL with LANES 24 (scratch copy); release 2.0 baseline,synthesis,+0.14 (estimate),not run,not run,not run,not run,2123654

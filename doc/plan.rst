@@ -77,6 +77,88 @@ not scale with the lanes about 1.2 mm2, both more than planned. Only 16 lanes
 keep the outline within 7 mm2, and 112,195 is also the count nearest 105,000,
 so ``LANES`` is 16 and the block carries 1.25 MS/s.
 
+Release 2.0 at 24 lanes
+-----------------------
+
+Release 1.0 carries 1.25 MS/s at 16 lanes, half of the channelizer's
+2.5 MS/s. Release 2.0 takes the block to 24 lanes (1.875 MS/s, 80 cycles a
+set) within the same 7 mm2, by taking area out of the logic. The function,
+the frame, the register map, the ports and their edges, the 24 macros, the
+clocks, the modes, the port budgets and the IR limits stay as in 1.0. Only
+``LANES``, the outline and the rate carried change.
+
+For 2.0, ``LANES`` is the largest value whose outline at 62% starting
+utilization stays within 7 mm2 and whose netlist stays under 150,000
+synthesized cells, the most that the sign-off tools take in one level at this
+node. 24 is the least that 2.0 accepts. The rule of 1.0 (the count nearest
+105,000) would pick 16 again once area has been recovered, so it no longer
+applies.
+
+The die is whole rows and sites. A 1.5:1 die of 571 rows (2158.38 um high,
+3237.60 um wide, 6.988 mm2) is the largest under 7 mm2, and its core of
+3197.28 x 2113.02 um holds 1.928 mm2 of cells beside the 2.261 mm2 of macros
+at 62%. We keep 1.5% of that as margin, so the budget is 1.90 mm2 of cell
+area with scan.
+
+The 1.0 RTL at 24 lanes (run record ``runs/lanes24_baseline.rst``) passes
+the testbench at 80 cycles a set, but comes to 2.124 mm2 with scan and a die
+of 7.31 mm2. Flip-flops, at 64 um2 as scan cells, are about half of that
+area. The recovery takes out registers that do no arithmetic first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - Unit
+     - Change
+     - Planned
+     - Measured
+   * - ``ingress``, ``vis_store``
+     - Channel powers summed from the ring read stream in each batch's first
+       slot, and added into the 128 words of each store bank that hold no
+       visibility. Ingress loses its staging line, its queue of batch powers
+       and its integration powers. Sixteen squarers read the stream.
+     - 0.12 mm2
+     - see below
+   * - ``fringe_tracker``
+     - Three open pair sums in place of six (the lag-0 words of three pairs
+       interleave in drain order), and operand registers cut to the bits
+       that the value ranges can reach
+     - 0.03 mm2
+     - see below
+   * - ``lane_group``
+     - One product stage in place of two, and work on channel ``i``'s
+       operand done once for the eight lanes of a group
+     - 0.06 mm2
+     - see below
+   * - flow
+     - Buffer trees that synthesis builds for fan-out, which the placer
+       removes and rebuilds by place anyway, are removed before the die is
+       sized. What placement adds back is reported beside the figure.
+     - 0.056 mm2
+     - see below
+
+Two items stay. Every store macro keeps its own ``DOUT`` register, because
+memory BIST compares all 16 macros in one cycle, and one register a bank
+would leave 1.25 ns for an XOR tree and an 8:1 select or stretch the March to
+about 41,000 cycles. The tracker keeps its copy of the beacon phasors, since
+the interface specification fixes the table at the start of each calibration
+drain (a ``BEACON`` write or an AXI4-Lite reset in mid-drain must not split
+it).
+
+None of these changes moves the frame or the order of results. The channel
+powers still cover exactly the sets of the frame's visibilities, because
+they are summed from the same read stream, in the batch's own first slot,
+and written into the batch's own bank under its first-batch flag. They reach
+the store about 100 cycles after the first slot ends, long before the
+integration's last slot, so a bank still drains only after its last lane sum.
+The drain reads 1,936 words in index order, so the powers leave as frame
+words 1,921 to 1,936 as before, and the frame keeps its timing because the
+east port's pace is set by the drain and ``m_axis_tready`` alone. A shallower
+lane pipeline hands its sums over a fixed number of cycles earlier, which
+the collector's schedule absorbs. The tracker's update is still complete
+before the next drain.
+
 Ring depth and back-pressure
 ----------------------------
 
@@ -308,7 +390,17 @@ it reaches ``base + 241``, and ``OVERRUNS`` counts the hold once. The drain of
 integration ``n - 1`` must end before the first batch of ``n + 1`` writes the
 bank. With one-batch integrations at 40 lanes that leaves about
 4,608 - 100 cycles for 1,937 words, so the east side must be ready 43% of the
-time on average to avoid overruns.
+time on average to avoid overruns. At 24 lanes a one-batch integration
+leaves 7,680 - 100 cycles, so the east side must be ready 26% of the time.
+
+A hold is absorbed by the 49 spare sets of the ring. With the source at
+exactly the processing rate, ingress is 96 sets ahead of ``base`` when a
+batch starts and 192 just before it ends, against the bound of 241. A hold of
+``H`` cycles leaves ingress ``H`` / 80 sets further ahead at 24 lanes, and the
+source makes that up only while it is slower than the processing rate. At the
+processing rate the holds of a run add up, and once they pass 49 set times
+(3,920 cycles at 24 lanes, 5,880 at 16) ``s_axis_tready`` falls before every
+batch end. The east duty above keeps a run free of holds.
 
 An open integration closes as soon as both its last batch has ended (its last
 slot handed off) and the queue head is the next batch. A final strobe stamped

@@ -11,6 +11,8 @@ ASPECT = 1.5
 MARGIN_X = 20.16
 MARGIN_Y = 22.68
 OUTLINE_LIMIT_MM2 = 7.0
+ROW_HEIGHT = 3.78
+SITE_WIDTH = 0.48
 
 
 def lef_sizes(path):
@@ -56,11 +58,20 @@ def main():
             scan_extra += count * (sizes[twin] - sizes[name])
     scan_area = cell_area + scan_extra
 
-    core = (scan_area + macro_area) / UTILIZATION
+    # the layout removes synthesis's buffer trees before the die is sized
+    buffer_area = sum(area for name, (_, area) in cells.items() if re.match(r"sg13g2_buf_", name))
+    buffer_count = sum(count for name, (count, _) in cells.items() if re.match(r"sg13g2_buf_", name))
+    placed_area = scan_area - buffer_area
+
+    core = (placed_area + macro_area) / UTILIZATION
     b = 2 * ASPECT * MARGIN_Y + 2 * MARGIN_X
     height = (b + math.sqrt(b * b - 4 * ASPECT * (4 * MARGIN_X * MARGIN_Y - core))) / (2 * ASPECT)
-    width = ASPECT * height
+
+    # whole rows up, whole sites across
+    height = math.ceil(height / ROW_HEIGHT - 1e-9) * ROW_HEIGHT
+    width = math.ceil(ASPECT * height / SITE_WIDTH - 1e-9) * SITE_WIDTH
     outline = width * height / 1e6
+    start = (placed_area + macro_area) / ((width - 2 * MARGIN_X) * (height - 2 * MARGIN_Y))
 
     print(f"cells                {cell_count}")
     print(f"logic cells          {cell_count - buffers - ties}  (buffers and inverters {buffers}, ties {ties})")
@@ -68,9 +79,11 @@ def main():
     print(f"macros               {sum(count for count, _ in macros.values())}")
     print(f"cell area            {cell_area:.0f} um2")
     print(f"cell area with scan  {scan_area:.0f} um2")
+    print(f"buffer trees         {buffer_area:.0f} um2 ({buffer_count} buffers, removed before the die is sized)")
+    print(f"sized cell area      {placed_area:.0f} um2")
     print(f"macro area           {macro_area:.0f} um2")
-    print(f"outline at {100 * UTILIZATION:.0f}%       {width:.0f} x {height:.0f} um, {outline:.3f} mm2"
-          f" ({'within' if outline <= OUTLINE_LIMIT_MM2 else 'over'} {OUTLINE_LIMIT_MM2} mm2)")
+    print(f"outline at {100 * UTILIZATION:.0f}%       {width:.2f} x {height:.2f} um, {outline:.3f} mm2"
+          f" ({'within' if outline <= OUTLINE_LIMIT_MM2 else 'over'} {OUTLINE_LIMIT_MM2} mm2), starting utilization {100 * start:.2f}%")
 
 
 if __name__ == "__main__":

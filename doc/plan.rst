@@ -261,8 +261,16 @@ For each set ``t`` of the batch, lane ``m`` forms
 
 and sums it over the 96 sets into a 25-bit register for each part. For
 ``t - L < base`` the delayed sample comes from the history sets. The
-accumulate is a one-cycle loop by design, a 25-bit add and the hold mux. The
-multiply before it is pipelined as deeply as the slow corner needs.
+accumulate is a one-cycle loop by design, a 25-bit add and the hold mux.
+
+The complex multiply before it takes a single stage, whose register holds the
+17-bit product of each part. A trial synthesis of one group at the slow corner,
+with the 190 ps setup uncertainty and the 5% derate, closes the product path at
+4.25 ns. That leaves about 2.4 ns of the 6.667 ns period for placement, for the
+scan flip-flops (about 0.18 ns) and for the spread of channel ``i`` and the
+delay-line taps over the group. A second stage would cost 52 flip-flops a lane.
+Channel ``i`` is the same in all eight lanes of a group, and synthesis recodes
+it into radix-4 digits once for the group rather than once per lane.
 
 Prefetch and shadow delay line
 ------------------------------
@@ -282,6 +290,14 @@ of a batch prefetches the next batch's history, which is sets ``base + 81`` to
 ``base + 95`` of the current batch. The fill is hidden, and a batch takes
 exactly slots x 96 cycles.
 
+The delay line has no hold. It shifts on every edge of the group's clock, and
+between runs of sets it takes in stale words. Every run starts right after a
+swap, either with the last set of the previous slot or one cycle before a
+batch that starts from idle, so the stale words are replaced before any lane
+reads them. An assertion in the group checks this order. The shadow line does
+hold, because a batch that starts from idle may take its history long after
+the prefetch.
+
 Port A also takes the ingress writes. The prefetch has priority, and ingress
 holds a beat in its skid buffer until port A is free. The prefetch takes 15 of
 every 96 cycles, which leaves 81 cycles for at most 16 beats at 40 lanes, so
@@ -291,12 +307,16 @@ Lane hand-off and the visibility store
 --------------------------------------
 
 At the end of each slot every lane hands its two sums to a per-lane output
-register and starts its next job at once. Each hand-off is tagged with its
-slot, its bank, whether it is the integration's first batch and whether the
-batch is kept. The collector passes the ``LANES`` sums to the store one a
-cycle, in the order ``n = g * 8 + m``, over the following 96 cycles. The last
-slot of an integration is therefore written up to about 100 cycles after its
-batch has ended.
+register and starts its next job at once. The sums are in the output registers
+nine cycles after the sequencer marks the slot's end (four until the ring word
+is captured, two through the crossbar, and one each for the product, the
+accumulator and the output register). They stay there for 96 cycles, until the
+next slot's take, and the collector's walk must fall inside that window. Each
+hand-off is tagged with its slot, its bank, whether it is the integration's
+first batch and whether the batch is kept. The collector passes the ``LANES``
+sums to the store one a cycle, in the order ``n = g * 8 + m``, over the
+following 96 cycles. The last slot of an integration is therefore written up to
+about 100 cycles after its batch has ended.
 
 The visibility of baseline ``b`` and lag ``L`` has the index
 ``v = 16 * b + L``. Macro ``L mod 8`` of the bank holds it at word

@@ -39,16 +39,13 @@ module lane_group
   logic product_valid;
   logic product_first;
   logic product_last;
-  logic sum_valid;
-  logic sum_first;
-  logic sum_last;
   logic take;
 
   // clock gate
   logic gate_enable;
   logic group_clk;
 
-  assign gate_enable = stream_valid | stream_swap | prefetch_valid | product_valid | sum_valid | take;
+  assign gate_enable = stream_valid | stream_swap | prefetch_valid | product_valid | take;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -62,18 +59,12 @@ module lane_group
       product_valid <= 1'b0;
       product_first <= 1'b0;
       product_last <= 1'b0;
-      sum_valid <= 1'b0;
-      sum_first <= 1'b0;
-      sum_last <= 1'b0;
       take <= 1'b0;
     end else begin
       product_valid <= stream_valid;
       product_first <= stream_first;
       product_last <= stream_last;
-      sum_valid <= product_valid;
-      sum_first <= product_first;
-      sum_last <= product_last;
-      take <= sum_valid & sum_last;
+      take <= product_valid & product_last;
     end
   end
 
@@ -87,12 +78,15 @@ module lane_group
   end
 
   // delay line, tap k holds X_j[t - k]
+  // The line shifts on every edge of the group clock and has no hold. Between
+  // runs of sets it shifts in stale words, but every run starts right after a
+  // swap, which reloads taps 1 to 15 before any lane reads them.
   logic [TAPS-1:1][CHANNEL_W-1:0] delay;
 
   always_ff @(posedge group_clk) begin
     if (stream_swap) begin
       delay <= shadow;
-    end else if (stream_valid) begin
+    end else begin
       delay <= {delay[TAPS-2:1], stream_j};
     end
   end
@@ -111,8 +105,8 @@ module lane_group
       .clk        (group_clk),
       .sample_i   (stream_i),
       .sample_j   (delayed_j),
-      .accumulate (sum_valid),
-      .load       (sum_first),
+      .accumulate (product_valid),
+      .load       (product_first),
       .take       (take),
       .sum_re     (sum_re[m]),
       .sum_im     (sum_im[m])
@@ -121,5 +115,8 @@ module lane_group
 
   // the shadow must be complete before the swap
   swap_apart_from_prefetch: assert property (@(posedge clk) disable iff (!rst_n) stream_swap |-> !prefetch_valid);
+
+  // runs start after a swap
+  run_after_swap: assert property (@(posedge clk) disable iff (!rst_n) $rose(stream_valid) |-> $past(stream_swap));
 
 endmodule

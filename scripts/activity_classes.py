@@ -17,7 +17,6 @@ CLASSES = [
     ("crossbar", ["u_crossbar.pick_i", "u_crossbar.pick_j", "u_crossbar.pick_prefetch",
                   "u_crossbar.group_i", "u_crossbar.group_j", "u_crossbar.group_prefetch"]),
     ("delay lines", ["g_group[*].u_lane_group.delay", "g_group[*].u_lane_group.shadow"]),
-    ("lane partial products", [LANE + name for name in ("re_low", "re_high", "im_low", "im_high")]),
     ("lane products", [LANE + "product_re", LANE + "product_im"]),
     ("lane accumulators", [LANE + "acc_re", LANE + "acc_im"]),
     ("lane outputs", [LANE + "sum_re", LANE + "sum_im"]),

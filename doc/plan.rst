@@ -132,9 +132,11 @@ area. The recovery takes out registers that do no arithmetic first.
      - 0.06 mm2
      - see below
    * - flow
-     - Buffer trees that synthesis builds for fan-out, which the placer
-       removes and rebuilds by place anyway, are removed before the die is
-       sized. What placement adds back is reported beside the figure.
+     - Buffer trees that synthesis builds for fan-out are removed by the scan
+       stage, before the die is sized (see `Die size`_). The placer would
+       take them out and buffer the nets again by place, so this changes
+       what the starting utilization counts, not the layout. What placement
+       adds back is reported beside the figure.
      - 0.056 mm2
      - see below
 
@@ -411,7 +413,11 @@ integration ``n - 1`` must end before the first batch of ``n + 1`` writes the
 bank. With one-batch integrations at 40 lanes that leaves about
 4,608 - 100 cycles for 1,937 words, so the east side must be ready 43% of the
 time on average to avoid overruns. At 24 lanes a one-batch integration
-leaves 7,680 - 100 cycles, so the east side must be ready 26% of the time.
+leaves 7,680 - 100 cycles, about 26%. An average is not enough, because a
+drain that falls into a long stretch of low ``m_axis_tready`` still holds the
+batch after it. What avoids an overrun is at least 1,937 ready cycles between
+the start of a drain and the first batch that reuses its bank, less the
+tracker's update after a calibration drain (about 200 cycles).
 
 A hold is absorbed by the 49 spare sets of the ring. With the source at
 exactly the processing rate, ingress is 96 sets ahead of ``base`` when a
@@ -861,33 +867,35 @@ Die size
 --------
 
 The die is a 1.5:1 rectangle, wider than tall, fixed at RTL freeze. Its core
-is sized for 62% starting utilization, cell area of the scan-mapped netlist
-plus macro area over the core area, with a 20 um margin to the die edge on
-every side.
+is sized for 62% starting utilization: the cell area of the netlist that
+placement starts from, plus the macro area, over the core area. That netlist
+is the synthesized one with scan flip-flops in place of plain ones and without
+the buffer trees that synthesis builds for fan-out. The placer would take
+those trees out and buffer the nets again by place, so the scan stage removes
+them before the die is sized, and placement reports what it adds back. The
+core margin is 20.16 um (42 sites) at the sides and 22.68 um (6 rows) at top
+and bottom, and the die is whole rows of 3.78 um up and whole sites of 0.48 um
+across.
 
 .. code-block:: text
 
    core area   A = (cell area + macro area) / 0.62
-   core        W = sqrt(1.5 * A),  H = W / 1.5
-   die         (W + 0.04 mm) x (H + 0.04 mm)
+   die         H = core height + 2 x 22.68 um, rounded up to whole rows
+               W = 1.5 x H, rounded up to whole sites
 
 The macro area is 8 x 702.83 x 136.97 um (0.770 mm2) plus 16 x 784.48 x
 118.78 um (1.491 mm2), 2.261 mm2 in all.
 
-==============================  ==========  ==========  ==============  ========================
-Case                            Cells       Macros      Core            Die
-==============================  ==========  ==========  ==============  ========================
-From the first synthesis [#]_   1.82 mm2    2.26 mm2    3.16 x 2.09 mm  3.198 x 2.132 mm, 6.817 mm2
-Limit of 7 mm2                  1.95 mm2    2.26 mm2    3.19 x 2.13 mm  3.23 x 2.17 mm, 7.0 mm2
-==============================  ==========  ==========  ==============  ========================
+==============================  ==========  ==========  ========================
+Case                            Cells       Macros      Die
+==============================  ==========  ==========  ========================
+Release 1.0, first synthesis    1.82 mm2    2.26 mm2    3197.76 x 2131.92 um, 6.817 mm2
+Largest die under 7 mm2         1.928 mm2   2.26 mm2    3237.60 x 2158.38 um (571 rows), 6.988 mm2
+==============================  ==========  ==========  ========================
 
-.. [#] Scan-mapped cell area at ``LANES = 16`` (run record
-   ``runs/synth_lanes.rst``). The core margins are 20.16 um at the sides and
-   22.68 um at top and bottom, whole sites and rows.
-
-Cell area above about 1.95 mm2 would break 7 mm2, so it is watched from the
-first synthesis. A 40-lane build at about 1.99 mm2 of cells would give a die of
-7.07 mm2, which is why ``LANES`` is chosen by area as well as by cell count.
+Release 1.0 was sized with the buffer trees counted (0.049 mm2 at 16 lanes),
+so its starting utilization by the rule above is 61.2%. The die of 571 rows
+holds 559 rows of core, 3197.28 x 2113.02 um.
 
 Outline at RTL freeze
 ---------------------

@@ -3,6 +3,8 @@ Mezereon-XCORR design review
 
 The plan was reviewed before design work by working concrete cases through it,
 and read again for the tracker, resets and integration control (rows R2).
+Rows DR-13 to DR-19 are the review of the release 2.0 plan, and rows R3 a
+second reading of its area recovery.
 Bench runs are named by their plusargs, flow runs by their record in ``runs/``.
 
 .. list-table::
@@ -117,6 +119,96 @@ Bench runs are named by their plusargs, flow runs by their record in ``runs/``.
      - Batches before the first boundary are discarded. An integration closes at 256 batches with the truncated flag, and later batches are discarded until the next boundary.
      - ``+test=overrun``: the discard case (first strobe after batch 1) and a run of 258 batches with one strobe, truncated at 256.
      - passes on RTL (37aab94)
+   * - DR-13
+     - Reading the beacon phasors from ``csr`` instead of the tracker's copy splits a calibration drain. A ``BEACON[5]`` write at frame word 800 leaves baselines (0,5) to (3,5) on the old phasor and (5,8) to (5,15) on the new one, so pair sums 0, 3 and 4 differ from the model. An AXI4-Lite reset in mid-drain does the same.
+     - serious
+     - The copy stays, and its 512 flip-flops are not counted as savings.
+     - ``+test=lite_reset``, which resets the ``lite_clk`` domain between words 200 and 400 of a drain and checks the frames after it.
+     - open until the 2.0 RTL passes
+   * - DR-14
+     - One ``DOUT`` register a store bank leaves memory BIST without its compare. The March reads all 16 store macros in one cycle, so one register a bank would need an XOR tree and an 8:1 select in the 1.25 ns after ``DOUT``, or a March of about 41,000 cycles against the 5,376 to 5,408 that the testbench accepts.
+     - serious
+     - Every macro keeps its ``DOUT`` register.
+     - ``+test=bist`` and ``make bist-check`` on the final netlist, with and without an injected fault.
+     - open until the 2.0 netlist
+   * - DR-15
+     - The 32-lane budget did not close. The die is whole rows and sites, so 7 mm2 holds 1.928 mm2 of cells, not 1.935, and what is left after DR-13 and DR-14 gives 0.10 to 0.2 mm2 where 32 lanes need 0.5.
+     - serious
+     - Release 2.0 aims at 24 lanes with a budget of 1.90 mm2, a margin of 1.5%.
+     - Synthesis at 24 lanes with the area by unit before and after each change (``runs/lanes24_baseline.rst`` and the records after it).
+     - open
+   * - DR-16
+     - With the 2.0 budgets, the 1.0 rule (cell count nearest 105,000 within 7 mm2) picks 24 lanes over 32, and after recovery it could fall back to 16.
+     - serious
+     - ``LANES`` is the largest value within 7 mm2 and under 150,000 synthesized cells, and at least 24 (specification, Release 2.0 at 24 lanes).
+     - Synthesis at 24 and 32 lanes with the outline of each.
+     - open
+   * - DR-17
+     - The tracker's pair sums cannot be summed one at a time. In drain order the lag-0 words of pairs (0,1), (0,2) and (0,3) interleave in runs of four, from word 49 to 849.
+     - minor
+     - Three open sums, reused for pairs 3 to 5.
+     - ``+test=tracker`` with unequal site drifts.
+     - open until the 2.0 RTL passes
+   * - DR-18
+     - The hold at an overrun is absorbed only once. With the source at the processing rate the backlog of a hold is never made up, so two holds of 1,500 cycles at 32 lanes use all 49 spare sets and ``s_axis_tready`` then falls at every batch end.
+     - minor
+     - The specification states the hold that the spare sets absorb (3,920 cycles in all at 24 lanes) and the ready cycles that the east side must give in each drain window (Integrations).
+     - ``+test=overrun``.
+     - specification done; test open
+   * - DR-19
+     - The IR contingency named TopMetal1, which already covers 65% of its layer against a 70% density limit.
+     - minor
+     - No grid change is planned at the estimated 200 mW. Any further strapping goes on TopMetal2 over the lane array, kept to TM2.bR.
+     - Sign-off IR on the virus, and the project's 1.25 times virus and sustained figures on the 2.0 layout.
+     - open until the 2.0 layout
+   * - R3-1
+     - Removing synthesis's buffer trees before the die is sized changes what the starting utilization counts, not the layout. Counted as recovery, it hides that the three RTL items alone (0.21 mm2 planned) leave 1.914 mm2.
+     - major
+     - The specification defines the starting utilization on the netlist that placement starts from, the scan stage removes the trees explicitly, and placement reports what it adds back beside the 1.0 figure. The RTL items are measured on their own.
+     - The floorplan's utilization report and ``make check-floorplan`` on the 2.0 layout, and the area records.
+     - specification done; layout open
+   * - R3-2
+     - The tracker's ranges assumed unit beacon phasors, but ``BEACON`` takes any Q2.14 value. With every phasor at 0x80008000 the expected phasor is 2^17, and a 100-batch full-scale calibration integration gives a pair sum of 40,265,318,400, over 2^35. Trimmed to 36 bits, the pair angle would come out as -32768 instead of 0.
+     - major
+     - Operand widths are trimmed only to what the full register range can reach (expected phasor 19 bits, pair sums 38 bits signed).
+     - Review of the tracker's widths against that range; a tracker case with that beacon is not in the testbench (open).
+     - open
+   * - R3-3
+     - The tracker section still cleared six pair sums and vectored all six after the drain. Built that way with three sums, pairs 0 to 2 are overwritten at drain indices 912, 976 and 1,520.
+     - minor
+     - Sum ``p`` serves pair ``p + 3``, and pairs 0 to 2 are vectored during the drain (at least 192 words of slack at full rate).
+     - ``+test=tracker``.
+     - open until the 2.0 RTL passes
+   * - R3-4
+     - The east duty was stated as an average. Ready for the first 4,000 cycles of every second batch period averages 26% and still leaves a drain with no ready cycle.
+     - minor
+     - The specification asks for 1,937 ready cycles in each drain window, less the tracker's update.
+     - Specification (Integrations).
+     - done
+   * - R3-5
+     - 1.0 sent the 16 power words one every other cycle, against the interface specification's "as fast as ``m_axis_tready`` allows". With the powers drained from the store they follow at full rate, so the frame is 15 cycles shorter.
+     - minor
+     - The interface specification states the pace of every frame word.
+     - Pacing is not checked by the testbench (open).
+     - open
+   * - R3-6
+     - Specification text not updated for the power path, the three sums and the die rule, and some numbers given twice.
+     - minor
+     - Each section states the 2.0 design once.
+     - Reading of the specification at the 2.0 freeze.
+     - open
+   * - R3-7
+     - The plan's split of the 2.0 budget (lanes 0.88, rest 1.02 mm2) disagrees with the measured baseline (0.829 and 1.295), so the listed items could not reach it.
+     - minor
+     - Budgets by unit are taken from the measured baseline.
+     - ``runs/lanes24_baseline.rst`` and the records after it.
+     - open
+   * - R3-8
+     - The interface specification says ``s_axis_tready`` falls for single cycles during the prefetch, but the prefetch holds port A for 15 cycles and the skid buffer holds two beats, so a back-to-back source sees about 13 cycles low a slot.
+     - minor
+     - The interface specification states the actual bound.
+     - Specification.
+     - open
 
 Mutant survivors
 ----------------

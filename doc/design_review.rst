@@ -245,14 +245,19 @@ that mutant applied by hand. The RTL and the draw were not changed.
      - It shows only from the 1,024th frame, at least 11.8 million cycles (one batch of 11,520 cycles a
        frame), about a minute of simulation against the bench's 40 s for all runs.
      - None within the bench's time. The lower ten bits are checked in every run.
-   * - BIST compare enable: the arm ``if (!bist_mode)`` never taken
-     - In a whole run ``bist_mode`` never falls, so nothing changes. Only an exit just before a read leaves
-       the compare on, and the next run then compares stale data.
-     - ``+test=bist`` now leaves the BIST last at cycle 400 of the March, before its whole run, and
-       ``make bist-rtl`` does the same. Both fail in the four-state simulator on a copy of the RTL with the
-       mutant (``bist_fail`` rises in the whole run). Sign-off's mutant run, two-state on its own netlist
-       of the RTL, still passes that run, so the mutant stays a survivor of the sign-off figure. Why the
-       two simulations differ was not found.
+   * - BIST compare enable in the March (the select of ``bist_check``'s MARCH arm stuck, so the
+       compare is never enabled)
+     - Synthesis folds the MARCH arm of ``bist_check`` into ``bist_check <= bist_request & op_read``
+       under one select bit. The mutant holds ``bist_check`` there, so it leaves reset at 0 and never
+       rises, and no wrapper compares its read data. The testbench's memory models have no faults, so
+       ``bist_fail`` stays low and every run passes, in two-state and four-state simulation alike (the
+       mutant's saved command and the four-state simulator both pass ``+test=bist``, with ``bist_check``
+       rising 0 times against 7,245 on the clean RTL). An earlier hand copy of this mutant, which left the
+       compare on after an early exit, was a different change, which is why it failed in four-state
+       simulation and the sign-off mutant did not.
+     - ``make bist-rtl``: its run with a stuck store cell fails with "the fault was not detected". The
+       sign-off configuration's fault ``bist_compare_never_enabled`` plants the mutant as source
+       (``tests/faults/bist_compare_off.patch``) and expects that message.
    * - March element length (``element <= 3'd4`` stuck at 1)
      - Fault-free models pass either way.
      - ``+test=bist`` and ``make bist-rtl`` check that ``bist_done`` rises 5,376 to 5,408 cycles after

@@ -103,3 +103,12 @@ to_ns = 314149
 # rules run on one core and take over an hour at this size.
 [decks]
 extra_rules = false
+
+# Project faults
+# The locked testbench cannot inject a memory fault, so a March that never compares passes it. The project's
+# own BIST check injects faults into the SRAM models and must catch it.
+[[fault]]
+name = "bist_compare_never_enabled"
+patch = "tests/faults/bist_compare_off.patch"
+command = "make bist-rtl"
+says = "the fault was not detected"

@@ -512,7 +512,9 @@ half-wavelength spacing along the beacon direction give 1 - 1 + 1 - 1 = 0, and
 the loop would then track noise. Rotating each baseline by its own expected
 phasor before summing avoids this.
 
-When the drain has ended, the tracker computes, in order:
+From the six pair sums the tracker computes the following. Each ``r[p]`` is
+computed as soon as pair ``p`` is complete, and the site errors, phases and
+phasors follow the last pair (see `Tracker datapath`_).
 
 .. code-block:: text
 
@@ -571,6 +573,101 @@ A few reference values: ``cordic_rotate(0)`` is (16384, 1),
 ``cordic_rotate(8192)`` is (11585, 11586), ``cordic_rotate(16384)`` is
 (-1, 16384), and ``cordic_vector(1000, 1000)`` is 8188. The reference model
 computes the table and checks it against the values above.
+
+Tracker datapath
+----------------
+
+The tracker has the whole drain for its work, so we build it for area. One
+complex multiplier serves all four products of a baseline. Each cycle it
+multiplies a 17-bit first operand by a 10-bit digit of the second operand, low
+digit first. E, W and C take two such steps. R takes four, because V is split
+into a low half (unsigned) and a high half, and each half meets both digits of
+C. The steps are added with their weights (1, 2^10, 2^16 and 2^26), and the
+rounding constant 8192 goes in with the first step. After the second step the
+sum keeps only the bits from 2^10 up, which is exact because every later step
+has a weight of at least 2^10. The result is therefore
+``(total + 8192) >>> 14`` bit for bit. The imaginary digit is negated for the
+conjugate products E, W and C.
+
+No intermediate result needs a register of its own. E and C are written to the
+second-operand register and W to the first, where C and R read them. B_i waits
+in the upper half of the first-operand register, which V leaves free after its
+two low steps, so the beacon copy needs one read port only. After a lag-0 word
+at cycle ``t`` the multiplier runs as follows.
+
+===============  ==========================================================
+Cycle            Multiplier
+===============  ==========================================================
+t                R loaded (V into both halves, low digit of C)
+t + 1 to t + 4   R steps. The sequence walks to the next cross-site baseline
+                 and stages B_i from t + 2.
+t + 4            E loaded (B_i moves down, low digit of B_j)
+t + 6            W loaded, and R added to its pair sum
+t + 8            E into the second-operand register
+t + 10           W into the first-operand register, C loaded
+t + 14           C into the second-operand register
+t + 15           ready for the next lag-0 word
+===============  ==========================================================
+
+The next lag-0 word can come 16 words after the last one at the earliest, so
+one cycle is spare at the full drain rate. An assertion in the RTL fails if a
+lag-0 word arrives while the next baseline is still being prepared.
+
+In drain order the lag-0 words of pairs 0, 1 and 2 interleave in runs of four
+baselines, and later those of pairs 3 and 4. At most three pairs are open at
+any time, so the tracker keeps three sums and pair ``p`` shares one with pair
+``p + 3``.
+
+====  ========  ========================  ========================
+Pair  Sum       First baseline (word)     Last baseline (word)
+====  ========  ========================  ========================
+0     0         (0,4) 49                  (3,7) 721
+1     1         (0,8) 113                 (3,11) 785
+2     2         (0,12) 177                (3,15) 849
+3     0         (4,8) 913                 (7,11) 1,393
+4     1         (4,12) 977                (7,15) 1,457
+5     2         (8,12) 1,521              (11,15) 1,809
+====  ========  ========================  ========================
+
+Words are frame words, one more than the visibility index. A pair is complete
+with its baseline ``(4a + 3, 4b + 3)``. Its sum then goes to the CORDIC, which
+turns it into ``r[p]`` within 18 cycles and adds that angle into the running
+error sums of both sites, so the six angles are never stored. The next pair
+completes at least 64 words later, and the pair that shares the sum starts at
+least 192 words later. The first baseline of a pair writes its sum instead of
+adding to it, so no sum is ever cleared. After the last cross-site baseline,
+(11,15), the tracker finishes ``r[5]``, moves the four phases and runs the four
+rotations in about 100 cycles, which at the full drain rate is before the
+drain's last word.
+
+The CORDIC does one iteration a cycle. A pair sum in the left half plane is
+first turned by 90 degrees in an extra step of the same adder, with its own
+terms masked, which gives ``(y, -x)`` or ``(-y, x)`` without negators.
+
+The registers are as wide as the value ranges need, for any beacon table and
+the lag-0 visibility range of `Number ranges`_.
+
+=========================  ===============================================  =================
+Value                      Bound                                            Register
+=========================  ===============================================  =================
+V                          both parts within 805,306,368 < 2^30             two halves of 16
+B_i, B_j                   any 16-bit value                                 16
+P_a, P_b and W             magnitude below 16,390 for any CORDIC output     16
+E                          parts from -131,070 to 131,072                   19
+C                          magnitude below 131,120                          19
+Product of one step        2 x 65,535 x 1,023 < 2^27                        28
+Sum of the steps           below 2.1 x 10^11 < 2^38 at every step           35 (bits 4 to 38)
+R                          magnitude below 9.2 x 10^9 < 2^34                the same 35 bits
+Pair sum                   magnitude below 16 x 9.2 x 10^9 < 2^38           40
+CORDIC x and y             1.647 x pair sum < 2.5 x 10^11 < 2^38            40
+CORDIC z                   16,384 + 18,182 = 34,566 < 2^16                  17
+=========================  ===============================================  =================
+
+No value reaches the limit of its register, so the 40-bit wrap of the pair
+sums and the 42-bit working width of ``cordic_vector`` never act, and every
+update equals the reference model's. The bound on V assumes what the number
+ranges state, and a second assertion in the RTL checks it on every lag-0 word
+that the tracker takes.
 
 Memory BIST
 -----------

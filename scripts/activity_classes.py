@@ -29,10 +29,9 @@ CLASSES = [
         "re_low_a", "re_low_b", "re_high_a", "re_high_b", "im_low_a", "im_low_b", "im_high_a", "im_high_b",
         "re_scaled", "im_scaled", "re_out", "im_out", "slice_data", "skid_data")]),
     ("tracker", [TRACKER + name for name in (
-        "x_re", "x_im", "y_re", "y_im", "rr_low", "rr_high", "ii_low", "ii_high", "ri_low", "ri_high",
-        "ir_low", "ir_high", "result_re", "result_im", "e_re", "e_im", "w_re", "w_im", "c_re", "c_im",
-        "sum_pair_re", "sum_pair_im", "cordic_x", "cordic_y", "cordic_z", "shifted_x", "shifted_y",
-        "pair_angle", "site_phase", "site_phasor", "beacon_copy")]),
+        "x_re", "x_im", "x_high_re", "x_high_im", "y_re", "y_im", "digit_re", "digit_im",
+        "product_re", "product_im", "acc_re", "acc_im", "sum_pair_re", "sum_pair_im",
+        "cordic_x", "cordic_y", "cordic_z", "error_sum", "site_phase", "site_phasor", "beacon_copy")]),
 ]
 
 # Each window must hold a whole drain of a calibration integration and the tracker update after it.

@@ -97,7 +97,7 @@ Word            Content
 ==============  ====================
 0               header
 1 to 1,920      visibility ``v = 16 * b + L`` for ``v = 0`` to 1,919, corrected. ``[31:0]`` real, ``[63:32]`` imaginary, signed.
-1,921 to 1,936  power of channel 0 to 15, ``[31:0]`` unsigned, ``[63:32]`` zero
+1,921 to 1,936  power of channel 0 to 15, the sum of ``I^2 + Q^2`` over the sets of the integration's batches. ``[31:0]`` unsigned, ``[63:32]`` zero.
 ==============  ====================
 
 ``b`` is the baseline index of channel pair ``(i, j)``, ``i < j``, in natural
@@ -264,12 +264,13 @@ Where requests meet
      - read-modify-write of two sums
      - Sums reach the store in the order ``g * 8 + m``, so macro ``m`` is
        read in cycles ``m + 8k`` and written in ``m + 8k + 3``, never twice in
-       one cycle.
+       one cycle. In slots 0 to 15 the channel power of the slot follows four
+       cycles after the last lane sum, so it is read after that sum's write.
    * - A store macro
      - read-modify-write and drain
      - Never on one bank. A bank drains only after the last write tagged for
-       it, and is written again only after its drain ends. At most one access
-       reaches a macro in any cycle (asserted).
+       it, lane sum or power, and is written again only after its drain ends.
+       At most one access reaches a macro in any cycle (asserted).
    * - A store bank
      - new integration and an unfinished drain
      - Processing holds at the boundary, ``OVERRUNS`` counts once and the

@@ -113,24 +113,27 @@ area. The recovery takes out registers that do no arithmetic first.
      - Change
      - Planned
      - Measured
-   * - ``ingress``, ``vis_store``
-     - Channel powers summed from the ring read stream in each batch's first
-       slot, and added into the 128 words of each store bank that hold no
-       visibility. Ingress loses its staging line, its queue of batch powers
-       and its integration powers. Sixteen squarers read the stream.
+   * - ``ingress``, ``sum_collector``
+     - Channel powers summed from the ring read stream and added into the 128
+       words of each store bank that hold no visibility (see `Channel
+       powers`_). In slot ``s`` of a batch (``s`` = 0 to 15) the crossbar
+       picks channel ``s`` of every set and the collector squares and sums
+       it, so one squarer serves all 16 channels. Ingress loses its staging
+       line, its queue of batch powers and its integration powers.
      - 0.12 mm2
-     - see below
+     - 0.241 mm2
    * - ``fringe_tracker``
      - Three open pair sums in place of six (the lag-0 words of three pairs
-       interleave in drain order), and operand registers cut to the bits
-       that the value ranges can reach
+       interleave in drain order), one serial complex multiplier, a CORDIC of
+       one iteration a cycle, and operand widths cut to what the full
+       ``BEACON`` range can reach
      - 0.03 mm2
-     - see below
+     - 0.163 mm2
    * - ``lane_group``
-     - One product stage in place of two, and work on channel ``i``'s
-       operand done once for the eight lanes of a group
+     - One product stage in place of two, with channel ``i`` recoded once for
+       the eight lanes of a group
      - 0.06 mm2
-     - see below
+     - 0.134 mm2 (three groups)
    * - flow
      - Buffer trees that synthesis builds for fan-out are removed by the scan
        stage, before the die is sized (see `Die size`_). The placer would
@@ -138,7 +141,14 @@ area. The recovery takes out registers that do no arithmetic first.
        what the starting utilization counts, not the layout. What placement
        adds back is reported beside the figure.
      - 0.056 mm2
-     - see below
+     - 0.043 mm2
+
+The measured figures are cell area with scan at 24 lanes, from synthesis of
+the 1.0 RTL and of the RTL with each change (run records
+``runs/lanes24_baseline.rst`` and ``runs/area_recovery.rst``). Together the
+RTL changes take 0.537 mm2 out, against the 0.21 mm2 planned for them,
+mostly because the tracker's two multipliers and the ingress power
+registers were larger than the census of flip-flops showed.
 
 Two items stay. Every store macro keeps its own ``DOUT`` register, because
 memory BIST compares all 16 macros in one cycle, and one register a bank
@@ -225,14 +235,6 @@ It keeps ``s_axis_tready`` high while dropping. The first set after a core
 reset is therefore always dropped, and is not counted as an error. This keeps a
 set cut by a reset from shifting later beats onto the wrong macro.
 
-Ingress also squares and sums each channel (``I^2 + Q^2``) over the good sets
-of each batch. The 16 sums of a batch wait in a small queue beside it and are
-added into the integration's power when the sequencer starts that batch. The
-first batch of an integration writes its sums instead of adding, and a
-discarded batch drops them. Sets 0 to 14 belong to no batch and add no power.
-A frame's powers therefore cover exactly the sets of its visibilities, even
-for an integration of one batch.
-
 Batches and jobs
 ----------------
 
@@ -317,7 +319,8 @@ next slot's take, and the collector's walk must fall inside that window. Each
 hand-off is tagged with its slot, its bank, whether it is the integration's
 first batch and whether the batch is kept. The collector passes the ``LANES``
 sums to the store one a cycle, in the order ``n = g * 8 + m``, over the
-following 96 cycles. The last slot of an integration is therefore written up to
+following 96 cycles, and in slots 0 to 15 a channel power after them (see
+`Channel powers`_). The last slot of an integration is therefore written up to
 about 100 cycles after its batch has ended.
 
 The visibility of baseline ``b`` and lag ``L`` has the index
@@ -343,9 +346,44 @@ read-modify-writes never overlap on one word.
 
 Sixteen single-port macros form two banks of eight, bank 0 north (macros 0 to
 7) and bank 1 south (macros 8 to 15). While one bank accumulates integration
-``n``, the other drains integration ``n - 1``. The drain reads its bank in
-index order, one word a cycle while the east side is ready. At most one access
-reaches a store macro in any cycle, and an assertion in the store checks it.
+``n``, the other drains integration ``n - 1``. The drain reads the 1,936 words
+of its bank (the visibilities, then the channel powers) in index order, one
+word a cycle while the east side is ready. At most one access reaches a store
+macro in any cycle, and an assertion in the store checks it.
+
+Channel powers
+--------------
+
+The power of channel ``c`` in a batch is the sum of ``I^2 + Q^2`` over the 96
+sets of the batch. We take it from the ring read stream, not from the west
+port. Every slot streams all 96 sets of its batch on port B, so in slot ``s``
+of a kept batch, for ``s`` from 0 to 15, the crossbar also picks channel ``s``
+from each ring word. The collector squares it and sums it over the slot into a
+22-bit register, and holds the total for the slot's hand-off. One squarer
+thus serves all 16 channels over the first 16 slots, which every ``LANES``
+allows (48 slots or more), and no batch's powers wait in a queue. Discarded
+batches are not summed.
+
+At the hand-off of slot ``s < 16`` the collector walks the lanes and then
+sends the power as one more sum, with index ``1920 + s``, the batch power
+zero-extended as real part and 0 as imaginary part, and the slot's tags. The
+store handles it like a lane sum. By the index rule it lands in macro
+``s mod 8`` at word ``240 + s div 8``, in the 128 words of each bank that the
+visibilities leave unused, and words 1,936 to 2,047 stay unused. The first
+batch of an integration writes the power and later batches add to it, so the
+store word holds the integration's 32-bit power. A frame's powers therefore
+cover exactly the sets of its visibilities, even for an integration of one
+batch. Sets 0 to 14 belong to no batch and add no power.
+
+The power leaves the collector four cycles after the slot's last lane sum,
+``96 * (s + 1) + LANES + 15`` cycles after the batch starts, and is written
+three cycles later. Its read thus comes after the write of that lane sum, and
+its own write meets no other request, so no macro sees two in one cycle. The
+next slot's lane sums follow ``96 - LANES - 3`` cycles after it (69 at 24
+lanes). At 24 lanes the power of channel 15 is written 1,578 cycles into a
+batch of 7,680. That is long before the batch's last hand-off, so the rule
+that a bank drains only after its last tagged write covers the powers as it
+stands.
 
 Integrations
 ------------
@@ -448,11 +486,13 @@ Word            Content
 
 The header carries the frame number since core reset, the batch count, the
 calibration and truncation flags, the first batch number and the tag 0x5843.
-Its bit fields are in the interface specification. A frame starts only after
-the previous frame has ended. After a calibration frame, the next frame waits
-until the tracker has finished its update, so the new phasors apply to it as a
-whole. At 1,937 words a frame fits within the shortest integration when the
-east side is ready.
+Its bit fields are in the interface specification. Words 1 to 1,936 follow
+the drain of the bank in index order. The powers pass the correction pipeline
+with both phasors at 1.0, which leaves them unchanged, and their upper half is
+sent as zero. A frame starts only after the previous frame has ended. After a
+calibration frame, the next frame waits until the tracker has finished its
+update, so the new phasors apply to it as a whole. At 1,937 words a frame fits
+within the shortest integration when the east side is ready.
 
 Correction
 ----------
@@ -481,10 +521,11 @@ Fringe tracker
 
 The tracker runs on the drain of a calibration integration when
 ``CTRL.track_enable`` is set. It snoops the raw, uncorrected lag-0 words of
-the 96 cross-site baselines (``i / 4 != j / 4``) as the drain reads them. At
-the start of that drain it copies the 16 beacon phasors ``B_c`` from the
-``BEACON`` registers (Q2.14, ``{Q, I}``) and samples ``track_enable``, and it
-clears its six pair sums.
+the 96 cross-site baselines (``i / 4 != j / 4``) as the drain reads them. The
+store hides the power words from it, since word 1,920 would look like lag 0 of
+a baseline 120. At the start of that drain it copies the 16 beacon phasors
+``B_c`` from the ``BEACON`` registers (Q2.14, ``{Q, I}``) and samples
+``track_enable``, and it clears its six pair sums.
 
 Site pairs are numbered (0,1) = 0, (0,2) = 1, (0,3) = 2, (1,2) = 3, (1,3) = 4
 and (2,3) = 5. For each cross-site baseline ``(i, j)``, with sites
@@ -749,8 +790,8 @@ In test mode they follow the pins.
      - What it clears
      - What the other domain sees meanwhile
    * - ``rst_n``
-     - All ``clk`` state: ingress framing, set counter and powers, ring
-       pointers, sequencer and boundary queue, lanes, collector, store
+     - All ``clk`` state: ingress framing and set counter, ring pointers,
+       sequencer and boundary queue, lanes, collector and its power sum, store
        pipelines, drain, correction, tracker (site phases to 0, phasors to
        (16384, 0)) and the core's event toggles. Ring and store contents are
        kept, since nothing reads them before writing them again.
@@ -872,9 +913,8 @@ In scan shift the chip's clock controller drives the 25 MHz test clock onto
 both clock ports. The design has full scan in 16 chains, stitched in the
 layout. The ``lite_clk`` flip-flops have chains of their own, and the other
 chains stay within 10% of each other in length. Every lane group, the
-correction pipeline, the tracker and the power accumulators run behind clock
-gates (``sg13g2_slgcp_1``) that close when they have no work, with ``scan_en``
-as their test enable.
+correction pipeline and the tracker run behind clock gates (``sg13g2_slgcp_1``)
+that close when they have no work, with ``scan_en`` as their test enable.
 
 Timing budgets
 ==============
@@ -1125,9 +1165,9 @@ Clocking
 The ``clk`` tree has three kinds of sinks. The ordinary flip-flops are the
 bulk, the 24 macros' clock pins (``CLK`` and ``BIST_CLK`` on the same net) are
 built ahead of them as derived in `SRAM read and hold`_, and the clock gates
-of the lane groups, the correction, the tracker and the power accumulators
-each drive a subtree of their own. The tree is built at the slow corner, with
-no more than eight sinks per buffer to meet the kit's fanout limit.
+of the lane groups, the correction and the tracker each drive a subtree of
+their own. The tree is built at the slow corner, with no more than eight sinks
+per buffer to meet the kit's fanout limit.
 
 The ``lite_clk`` tree serves only ``csr``, and built alone it would arrive
 about 1.5 ns before ``clk``. That costs hold buffers on every configuration

@@ -4,10 +4,11 @@
 // positions 80 to 94 prefetches the 15 history sets of the following slot on
 // port A. The next batch is decided in the last read cycle of the current one,
 // so batches run back to back. From idle, the decision cycle itself carries the
-// swap. Each strobe from the lite_clk domain is queued with the first batch
-// that starts at or after its stamp. At each batch start the queue head, the
-// open integration and the bank states decide whether the batch opens, extends
-// or closes an integration, is discarded, or holds.
+// swap. Slot s < 16 of a kept batch also selects channel s for its power sum.
+// Each strobe from the lite_clk domain is queued with the first batch that
+// starts at or after its stamp. At each batch start the queue head, the open
+// integration and the bank states decide whether the batch opens, extends or
+// closes an integration, is discarded, or holds.
 
 module batch_sequencer
   import xcorr_pkg::*;
@@ -24,11 +25,7 @@ module batch_sequencer
   input  logic [15:0]                             sets_written,
   input  logic [15:0]                             boundary_batch,
 
-  // batches to ingress
-  output logic                                    batch_start,
-  output logic                                    batch_keep,
-  output logic                                    batch_first,
-  output logic                                    batch_bank,
+  // batch ends to ingress
   output logic                                    batch_end,
 
   // ring reads
@@ -47,6 +44,8 @@ module batch_sequencer
   output logic [GROUPS-1:0][$clog2(CHANNELS)-1:0] select_j,
   output logic [GROUPS-1:0][$clog2(CHANNELS)-1:0] select_prefetch,
   output logic [GROUPS-1:0]                       select_half,
+  output logic                                    power_slot,
+  output logic [$clog2(CHANNELS)-1:0]             select_power,
 
   // lane sums to the collector
   output logic                                    hand_valid,
@@ -434,19 +433,22 @@ module batch_sequencer
     end
   end
 
-  // batch pulses to ingress
+  // slot s < 16 of a kept batch carries the power of channel s
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      batch_start <= 1'b0;
-      batch_keep <= 1'b0;
-      batch_first <= 1'b0;
-      batch_bank <= 1'b0;
+      power_slot <= 1'b0;
+      select_power <= '0;
+    end else if (line_first[WORD_DELAY-2]) begin
+      power_slot <= run_keep & (slot < SLOT_W'(CHANNELS));
+      select_power <= slot[CHANNEL_INDEX_W-1:0];
+    end
+  end
+
+  // batch end to ingress
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       batch_end <= 1'b0;
     end else begin
-      batch_start <= start;
-      batch_keep <= start & start_keep;
-      batch_first <= start & boundary;
-      batch_bank <= start_bank;
       batch_end <= at_batch_end;
     end
   end

@@ -1,8 +1,9 @@
 // Correction unit and frame builder. A frame is a header, the drained
 // visibilities rotated by conj(P_a) * P_b of their two sites, and the 16
-// channel powers. The header and the powers pass through the same multiply
-// pipeline with both phasors forced to 1.0, which leaves them unchanged.
-// The whole pipeline stalls while the skid register of the east slice is full.
+// channel powers, which the drain reads after the visibilities. The header and
+// the powers pass through the same multiply pipeline with both phasors forced
+// to 1.0, which leaves them unchanged. The whole pipeline stalls while the
+// skid register of the east slice is full.
 
 module correction
   import xcorr_pkg::*;
@@ -15,7 +16,6 @@ module correction
 
   // drain of a closed bank
   input  logic                                   drain_pending,
-  input  logic                                   drain_bank,
   input  logic [8:0]                             drain_batches,
   input  logic                                   drain_cal,
   input  logic                                   drain_truncated,
@@ -26,11 +26,6 @@ module correction
   input  logic [$clog2(VISIBILITIES)-1:0]        drain_index,
   output logic                                   drain_ready,
   output logic                                   drain_done,
-
-  // channel powers
-  output logic                                   power_rd_bank,
-  output logic [3:0]                             power_rd_channel,
-  input  logic [POWER_W-1:0]                     power_rd_data,
 
   // site phasors, {im, re} each
   input  logic [SITES-1:0][2*PHASOR_W-1:0]       site_phasor,
@@ -46,8 +41,8 @@ module correction
 );
 
   localparam int INDEX_W = $clog2(VISIBILITIES);
+  localparam int DRAIN_WORDS = VISIBILITIES + CHANNELS;
   localparam int WORD_W = 2 * VIS_W;
-  localparam int CHANNEL_W_IDX = $clog2(CHANNELS);
   localparam int SITE_W = $clog2(SITES);
   localparam int PRODUCT_W = 2 * PHASOR_W;
   localparam int FACTOR_W = PHASOR_W + 3;
@@ -134,19 +129,17 @@ module correction
   end
 
   // frame builder
-  frame_state_t             frame_state;
-  logic [15:0]              frame_number;
-  logic [WORD_W-1:0]        header;
-  logic [CHANNEL_W_IDX-1:0] power_channel;
-  logic                     power_ready;
-  logic [3:0]               channel_i;
-  logic [3:0]               channel_j;
-  logic [3:0]               lag;
-  logic                     offer;
-  logic                     offer_pass;
-  logic                     offer_last;
-  logic [WORD_W-1:0]        offer_data;
-  logic                     push;
+  frame_state_t      frame_state;
+  logic [15:0]       frame_number;
+  logic [WORD_W-1:0] header;
+  logic [3:0]        channel_i;
+  logic [3:0]        channel_j;
+  logic [3:0]        lag;
+  logic              offer;
+  logic              offer_pass;
+  logic              offer_last;
+  logic [WORD_W-1:0] offer_data;
+  logic              push;
 
   always_comb begin
     offer = 1'b0;
@@ -163,9 +156,9 @@ module correction
         offer_data = drain_data;
       end
       FRAME_POWERS: begin
-        offer = power_ready;
-        offer_last = (power_channel == CHANNEL_W_IDX'(CHANNELS - 1));
-        offer_data = {{(WORD_W - POWER_W){1'b0}}, power_rd_data};
+        offer = drain_valid;
+        offer_last = (drain_index == INDEX_W'(DRAIN_WORDS - 1));
+        offer_data = {{(WORD_W - POWER_W){1'b0}}, drain_data[POWER_W-1:0]};
       end
       default: begin
       end
@@ -173,33 +166,26 @@ module correction
   end
 
   assign push = offer & advance;
-  assign drain_ready = (frame_state == FRAME_VISIBILITIES) & advance;
+  assign drain_ready = ((frame_state == FRAME_VISIBILITIES) | (frame_state == FRAME_POWERS)) & advance;
   assign drain_start = (frame_state == FRAME_IDLE) & drain_pending & ~tracker_busy;
-  assign power_rd_channel = power_channel;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_state <= FRAME_IDLE;
       frame_number <= '0;
       header <= '0;
-      power_rd_bank <= 1'b0;
-      power_channel <= '0;
-      power_ready <= 1'b0;
       channel_i <= '0;
       channel_j <= '0;
       lag <= '0;
       drain_done <= 1'b0;
     end else begin
       drain_done <= 1'b0;
-      power_ready <= ~(push & (frame_state == FRAME_POWERS));
       case (frame_state)
         FRAME_IDLE: begin
           if (drain_start) begin
             frame_state <= FRAME_HEADER;
             frame_number <= frame_number + 1'b1;
             header <= {FRAME_MARK, drain_first_batch, 5'd0, drain_truncated, drain_cal, drain_batches, frame_number};
-            power_rd_bank <= drain_bank;
-            power_channel <= '0;
             channel_i <= 4'd0;
             channel_j <= 4'd1;
             lag <= '0;
@@ -228,7 +214,7 @@ module correction
         end
         FRAME_POWERS: begin
           if (push) begin
-            power_channel <= power_channel + 1'b1;
+            lag <= lag + 1'b1;
             if (offer_last) begin
               frame_state <= FRAME_TAIL;
               drain_done <= 1'b1;

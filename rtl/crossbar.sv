@@ -1,8 +1,10 @@
-// Channel selection from the ring words for every lane group
+// Channel selection from the ring words for every lane group and the power sum
 //
 // The pick stage sits at the east face of the ring column. The delivery stage
 // is one register per group, placed at its group, so the 2 mm run from the
-// crossbar to the farthest group has a whole cycle.
+// crossbar to the farthest group has a whole cycle. The power channel goes
+// from the pick stage straight to the collector's squarer, whose register can
+// sit anywhere along the run.
 
 module crossbar
   import xcorr_pkg::*;
@@ -22,6 +24,8 @@ module crossbar
   input  logic [GROUPS-1:0][$clog2(CHANNELS)-1:0] select_j,
   input  logic [GROUPS-1:0][$clog2(CHANNELS)-1:0] select_prefetch,
   input  logic [GROUPS-1:0]                     select_half,
+  input  logic                                  power_slot,
+  input  logic [$clog2(CHANNELS)-1:0]           select_power,
 
   // per group
   output logic [GROUPS-1:0][CHANNEL_W-1:0]      group_i,
@@ -32,7 +36,13 @@ module crossbar
   output logic [GROUPS-1:0]                     group_last,
   output logic [GROUPS-1:0]                     group_swap,
   output logic [GROUPS-1:0]                     group_half,
-  output logic [GROUPS-1:0]                     group_prefetch_valid
+  output logic [GROUPS-1:0]                     group_prefetch_valid,
+
+  // power channel
+  output logic [CHANNEL_W-1:0]                  power_sample,
+  output logic                                  power_valid,
+  output logic                                  power_first,
+  output logic                                  power_last
 );
 
   logic [CHANNELS-1:0][CHANNEL_W-1:0] stream_channel;
@@ -51,6 +61,8 @@ module crossbar
   logic                             pick_last;
   logic                             pick_swap;
   logic                             pick_prefetch_valid;
+  logic [CHANNEL_W-1:0]             pick_power;
+  logic                             pick_power_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,6 +72,7 @@ module crossbar
       pick_swap <= 1'b0;
       pick_prefetch_valid <= 1'b0;
       pick_half <= '0;
+      pick_power_valid <= 1'b0;
     end else begin
       pick_valid <= word_valid;
       pick_first <= word_first;
@@ -67,6 +80,7 @@ module crossbar
       pick_swap <= word_swap;
       pick_prefetch_valid <= word_prefetch;
       pick_half <= select_half;
+      pick_power_valid <= word_valid & power_slot;
     end
   end
 
@@ -80,7 +94,15 @@ module crossbar
         pick_prefetch[g] <= prefetch_channel[select_prefetch[g]];
       end
     end
+    if (word_valid && power_slot) begin
+      pick_power <= stream_channel[select_power];
+    end
   end
+
+  assign power_sample = pick_power;
+  assign power_valid = pick_power_valid;
+  assign power_first = pick_first;
+  assign power_last = pick_last;
 
   // delivery stage, one register set per group
   always_ff @(posedge clk or negedge rst_n) begin

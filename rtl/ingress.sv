@@ -1,13 +1,10 @@
-// Sample ingress: the west stream into the ring, and the channel powers.
+// Sample ingress: the west stream into the ring.
 //
 // Beats are framed at the port. A good set has tlast on beat 7 and nowhere
 // else. After a core reset or a long set, beats are taken and dropped up to and
 // including the next tlast. Accepted beats wait in a two-entry skid buffer for
-// port A, which the prefetch may hold for 15 cycles a slot. Each written beat
-// is squared into a staging line, and a good set's last beat adds the staged
-// powers into the batch sums. A finished batch waits in a two-entry queue until
-// the sequencer starts it, and is then added channel by channel into the
-// integration powers of its bank.
+// port A, which the prefetch may hold for 15 cycles a slot. A set is counted
+// for the sequencer once its last beat is in the ring.
 
 module ingress
   import xcorr_pkg::*;
@@ -19,7 +16,6 @@ module ingress
   /* verilator lint_on SYNCASYNCNET */
   input  logic                                core_alive,
   input  logic                                lite_alive,
-  input  logic                                scan_en,
 
   // samples, west
   input  logic [2*CHANNEL_W-1:0]              s_axis_tdata,
@@ -38,17 +34,8 @@ module ingress
   output logic [15:0]                         sets_written,
   output logic [15:0]                         boundary_batch,
 
-  // batches from the sequencer
-  input  logic                                batch_start,
-  input  logic                                batch_keep,
-  input  logic                                batch_first,
-  input  logic                                batch_bank,
+  // batch ends from the sequencer
   input  logic                                batch_end,
-
-  // integration powers
-  input  logic                                power_rd_bank,
-  input  logic [$clog2(CHANNELS)-1:0]         power_rd_channel,
-  output logic [POWER_W-1:0]                  power_rd_data,
 
   // event toggle, read in the lite_clk domain
   output logic                                framing_toggle
@@ -60,9 +47,6 @@ module ingress
   localparam int AHEAD_W = ADDR_W + 2;
   localparam int RING_BOUND = RING_DEPTH - HISTORY_SETS;
   localparam int FILL_W = $clog2(BATCH_SETS);
-  localparam int SET_POWER_W = CHANNEL_W;
-  localparam int STAGED = CHANNELS - 2;
-  localparam int CHANNEL_INDEX_W = $clog2(CHANNELS);
   localparam int BACKLOG_W = 4;
 
   // port framing
@@ -232,201 +216,23 @@ module ingress
     end
   end
 
-  // power pipeline: written beat, then its two channel powers
-  function automatic logic [SET_POWER_W-1:0] channel_power(logic [CHANNEL_W-1:0] sample);
-    logic signed [SET_POWER_W-1:0] part_re;
-    logic signed [SET_POWER_W-1:0] part_im;
-    part_re = SET_POWER_W'($signed(sample[SAMPLE_W-1:0]));
-    part_im = SET_POWER_W'($signed(sample[CHANNEL_W-1:SAMPLE_W]));
-    return part_re * part_re + part_im * part_im;
-  endfunction
-
-  logic                         beat_valid;
-  logic                         beat_complete;
-  logic [BEAT_INDEX_W-1:0]      beat_index;
-  logic [BEAT_W-1:0]            beat_data;
-  logic                         power_valid;
-  logic                         power_complete;
-  logic [BEAT_INDEX_W-1:0]      power_beat;
-  logic [1:0][SET_POWER_W-1:0]  beat_power;
+  // set count, two cycles after the last beat leaves, when port A has written it
+  logic [1:0] written;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_valid <= 1'b0;
-      power_valid <= 1'b0;
-    end else begin
-      beat_valid <= pop;
-      power_valid <= beat_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      beat_data <= write_data;
-      beat_index <= write_beat;
-      beat_complete <= skid_complete[skid_out];
-    end
-    if (beat_valid) begin
-      beat_power[0] <= channel_power(beat_data[CHANNEL_W-1:0]);
-      beat_power[1] <= channel_power(beat_data[BEAT_W-1:CHANNEL_W]);
-      power_beat <= beat_index;
-      power_complete <= beat_complete;
-    end
-  end
-
-  // set commit and batch bookkeeping
-  logic                     commit;
-  logic [3:0]               history_left;
-  logic                     in_batch;
-  logic [FILL_W-1:0]        batch_fill;
-  logic                     batch_done;
-
-  assign commit = power_valid & power_complete;
-  assign in_batch = (history_left == '0);
-  assign batch_done = commit & in_batch & (batch_fill == FILL_W'(BATCH_SETS - 1));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+      written <= '0;
       sets_written <= '0;
-      history_left <= 4'(HISTORY_SETS);
-      batch_fill <= '0;
-    end else if (commit) begin
-      sets_written <= sets_written + 1'b1;
-      if (!in_batch) begin
-        history_left <= history_left - 1'b1;
-      end else if (batch_done) begin
-        batch_fill <= '0;
-      end else begin
-        batch_fill <= batch_fill + 1'b1;
-      end
-    end
-  end
-
-  // batch sums, clocked only while powers arrive
-  logic power_clk;
-
-  clock_gate u_power_gate (
-    .clk         (clk),
-    .enable      (power_valid),
-    .test_enable (scan_en),
-    .gated_clk   (power_clk)
-  );
-
-  logic [STAGED-1:0][SET_POWER_W-1:0]     staged;
-  logic [CHANNELS-1:0][BATCH_POWER_W-1:0] batch_power;
-  logic [CHANNELS-1:0][BATCH_POWER_W-1:0] batch_total;
-
-  always_ff @(posedge power_clk) begin
-    for (int k = 0; k < RING_MACROS - 1; k++) begin
-      if (power_valid && (power_beat == BEAT_INDEX_W'(k))) begin
-        staged[2 * k] <= beat_power[0];
-        staged[2 * k + 1] <= beat_power[1];
-      end
-    end
-  end
-
-  // a set's powers: 14 staged, the last two from its beat 7
-  logic [CHANNELS-1:0][SET_POWER_W-1:0] set_power;
-
-  assign set_power = {beat_power, staged};
-
-  always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (batch_fill == '0) begin
-        batch_total[c] = BATCH_POWER_W'(set_power[c]);
-      end else begin
-        batch_total[c] = batch_power[c] + BATCH_POWER_W'(set_power[c]);
-      end
-    end
-  end
-
-  always_ff @(posedge power_clk) begin
-    if (commit && in_batch) begin
-      batch_power <= batch_total;
-    end
-  end
-
-  // finished batches wait for their start
-  logic [1:0][CHANNELS-1:0][BATCH_POWER_W-1:0] queue_power;
-  logic                                        queue_in;
-  logic                                        queue_out;
-  logic [1:0]                                  queue_fill;
-  logic                                        queue_pop;
-
-  always_ff @(posedge power_clk) begin
-    if (batch_done) begin
-      queue_power[queue_in] <= batch_total;
-    end
-  end
-
-  // integration powers, one channel a cycle after the batch starts
-  logic                       adding;
-  logic [CHANNEL_INDEX_W-1:0] add_channel;
-  logic                       add_bank;
-  logic                       add_first;
-
-  assign queue_pop = (batch_start & ~batch_keep) | (adding & (add_channel == '1));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_in <= 1'b0;
-      queue_out <= 1'b0;
-      queue_fill <= '0;
-      adding <= 1'b0;
-      add_channel <= '0;
-      add_bank <= 1'b0;
-      add_first <= 1'b0;
     end else begin
-      if (batch_done) begin
-        queue_in <= ~queue_in;
-      end
-      if (queue_pop) begin
-        queue_out <= ~queue_out;
-      end
-      queue_fill <= queue_fill + 2'(batch_done) - 2'(queue_pop);
-      if (batch_start && batch_keep) begin
-        adding <= 1'b1;
-        add_channel <= '0;
-        add_bank <= batch_bank;
-        add_first <= batch_first;
-      end else if (adding) begin
-        adding <= (add_channel != '1);
-        add_channel <= add_channel + 1'b1;
+      written <= {written[0], pop & skid_complete[skid_out]};
+      if (written[1]) begin
+        sets_written <= sets_written + 1'b1;
       end
     end
-  end
-
-  logic integration_clk;
-
-  clock_gate u_integration_gate (
-    .clk         (clk),
-    .enable      (adding),
-    .test_enable (scan_en),
-    .gated_clk   (integration_clk)
-  );
-
-  logic [1:0][CHANNELS-1:0][POWER_W-1:0] integration_power;
-  logic [BATCH_POWER_W-1:0]              add_value;
-  logic [POWER_W-1:0]                    add_base;
-
-  assign add_value = queue_power[queue_out][add_channel];
-  assign add_base = add_first ? '0 : integration_power[add_bank][add_channel];
-
-  always_ff @(posedge integration_clk) begin
-    if (adding) begin
-      integration_power[add_bank][add_channel] <= add_base + POWER_W'(add_value);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    power_rd_data <= integration_power[power_rd_bank][power_rd_channel];
   end
 
   // checks
   ring_bound: assert property (@(posedge clk) disable iff (!rst_n)
     (accept && !dropping && (beat == '0)) |-> (ahead < AHEAD_W'(RING_BOUND)));
-  batch_power_ready: assert property (@(posedge clk) disable iff (!rst_n) batch_start |-> (queue_fill != '0));
-  queue_room: assert property (@(posedge clk) disable iff (!rst_n) batch_done |-> ((queue_fill != 2'd2) || queue_pop));
-  start_between_adds: assert property (@(posedge clk) disable iff (!rst_n) batch_start |-> !adding);
 
 endmodule

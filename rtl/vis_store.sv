@@ -1,9 +1,10 @@
 // The visibility store holds two banks of eight single-port macros, the
 // accumulate pipeline and the drain reader. A lane sum is read in cycle c,
 // returned by the wrapper in c+2 and written back with the sum added in c+3,
-// and the first batch of an integration writes without reading. A closed bank
+// and the first batch of an integration writes without reading. The channel
+// powers take the same path as words 1920 to 1935 of the bank. A closed bank
 // is offered for draining once no write to it is left in the collector or the
-// pipeline, and is read in index order into a four-word buffer.
+// pipeline, and all 1936 words are read in index order into a four-word buffer.
 
 module vis_store
   import xcorr_pkg::*;
@@ -31,7 +32,6 @@ module vis_store
 
   // drain
   output logic                                   drain_pending,
-  output logic                                   drain_bank,
   output logic [8:0]                             drain_batches,
   output logic                                   drain_cal,
   output logic                                   drain_truncated,
@@ -42,6 +42,7 @@ module vis_store
   output logic [$clog2(VISIBILITIES)-1:0]        drain_index,
   input  logic                                   drain_ready,
   input  logic                                   drain_done,
+  output logic                                   snoop_valid,
 
   // memory BIST bus
   input  logic                                   bist_en,
@@ -59,6 +60,7 @@ module vis_store
   localparam int MACRO_W = $clog2(MACROS);
   localparam int LAG_W = $clog2(STORE_MACROS);
   localparam int INDEX_W = $clog2(VISIBILITIES);
+  localparam int DRAIN_WORDS = VISIBILITIES + CHANNELS;
   localparam int ADDR_W = $clog2(STORE_DEPTH);
   localparam int WORD_W = 2 * VIS_W;
   localparam int BUFFER_DEPTH = 4;
@@ -151,7 +153,7 @@ module vis_store
   logic                  drain_pop;
   logic [MACRO_W-1:0]    drain_macro;
 
-  assign reads_left = (read_index != INDEX_W'(VISIBILITIES));
+  assign reads_left = (read_index != INDEX_W'(DRAIN_WORDS));
   assign drain_pop = drain_valid & drain_ready;
   assign drain_issue = draining & reads_left & ((outstanding != (BUFFER_W + 1)'(BUFFER_DEPTH)) | drain_pop);
   assign drain_macro = {read_bank, read_index[LAG_W-1:0]};
@@ -257,6 +259,9 @@ module vis_store
   assign drain_valid = (buffered != '0);
   assign drain_data = buffer[read_pointer];
 
+  // Power words are hidden from the tracker, since word 1920 would look like lag 0 of a baseline 120.
+  assign snoop_valid = drain_valid & (drain_index < INDEX_W'(VISIBILITIES));
+
   // bank states
   bank_state_t [1:0] bank_state;
   logic              drain_turn;
@@ -288,7 +293,7 @@ module vis_store
         drain_turn <= ~drain_turn;
         draining <= 1'b1;
         read_bank <= drain_turn;
-      end else if (drain_pop && (drain_index == INDEX_W'(VISIBILITIES - 1))) begin
+      end else if (drain_pop && (drain_index == INDEX_W'(DRAIN_WORDS - 1))) begin
         draining <= 1'b0;
       end
     end
@@ -322,7 +327,6 @@ module vis_store
 
   // a bank drains after its last tagged write has left the pipeline
   assign drain_pending = (bank_state[drain_turn] == BANK_CLOSED) & ~draining & ~collector_busy & (rmw_valid == '0);
-  assign drain_bank = drain_turn;
   assign drain_batches = info_batches[drain_turn];
   assign drain_cal = info_cal[drain_turn];
   assign drain_truncated = info_truncated[drain_turn];

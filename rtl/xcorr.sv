@@ -247,41 +247,26 @@ module xcorr
   logic [2*CHANNEL_W-1:0]        write_data;
   logic [15:0]                   sets_written;
   logic [15:0]                   boundary_batch;
-  logic                          batch_start;
-  logic                          batch_keep;
-  logic                          batch_first;
-  logic                          batch_bank;
   logic                          batch_end;
-  logic                          power_rd_bank;
-  logic [$clog2(CHANNELS)-1:0]   power_rd_channel;
-  logic [POWER_W-1:0]            power_rd_data;
 
   ingress u_ingress (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .core_alive       (core_alive),
-    .lite_alive       (lite_alive),
-    .scan_en          (scan_en),
-    .s_axis_tdata     (s_axis_tdata),
-    .s_axis_tvalid    (s_axis_tvalid),
-    .s_axis_tready    (s_axis_tready),
-    .s_axis_tlast     (s_axis_tlast),
-    .write_valid      (write_valid),
-    .write_ready      (write_ready),
-    .write_beat       (write_beat),
-    .write_addr       (write_addr),
-    .write_data       (write_data),
-    .sets_written     (sets_written),
-    .boundary_batch   (boundary_batch),
-    .batch_start      (batch_start),
-    .batch_keep       (batch_keep),
-    .batch_first      (batch_first),
-    .batch_bank       (batch_bank),
-    .batch_end        (batch_end),
-    .power_rd_bank    (power_rd_bank),
-    .power_rd_channel (power_rd_channel),
-    .power_rd_data    (power_rd_data),
-    .framing_toggle   (framing_toggle)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .core_alive     (core_alive),
+    .lite_alive     (lite_alive),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tlast   (s_axis_tlast),
+    .write_valid    (write_valid),
+    .write_ready    (write_ready),
+    .write_beat     (write_beat),
+    .write_addr     (write_addr),
+    .write_data     (write_data),
+    .sets_written   (sets_written),
+    .boundary_batch (boundary_batch),
+    .batch_end      (batch_end),
+    .framing_toggle (framing_toggle)
   );
 
   // ring buffer
@@ -328,6 +313,8 @@ module xcorr
   logic [GROUPS-1:0][$clog2(CHANNELS)-1:0] select_j;
   logic [GROUPS-1:0][$clog2(CHANNELS)-1:0] select_prefetch;
   logic [GROUPS-1:0]                       select_half;
+  logic                                    power_slot;
+  logic [$clog2(CHANNELS)-1:0]             select_power;
   logic                                    hand_valid;
   logic [6:0]                              hand_slot;
   logic                                    hand_bank;
@@ -348,10 +335,6 @@ module xcorr
     .lite_alive        (lite_alive),
     .sets_written      (sets_written),
     .boundary_batch    (boundary_batch),
-    .batch_start       (batch_start),
-    .batch_keep        (batch_keep),
-    .batch_first       (batch_first),
-    .batch_bank        (batch_bank),
     .batch_end         (batch_end),
     .stream_read       (stream_read),
     .stream_addr       (stream_addr),
@@ -366,6 +349,8 @@ module xcorr
     .select_j          (select_j),
     .select_prefetch   (select_prefetch),
     .select_half       (select_half),
+    .power_slot        (power_slot),
+    .select_power      (select_power),
     .hand_valid        (hand_valid),
     .hand_slot         (hand_slot),
     .hand_bank         (hand_bank),
@@ -394,6 +379,10 @@ module xcorr
   logic [GROUPS-1:0]                group_swap;
   logic [GROUPS-1:0]                group_half;
   logic [GROUPS-1:0]                group_prefetch_valid;
+  logic [CHANNEL_W-1:0]             power_sample;
+  logic                             power_valid;
+  logic                             power_first;
+  logic                             power_last;
 
   crossbar u_crossbar (
     .clk                  (clk),
@@ -409,6 +398,8 @@ module xcorr
     .select_j             (select_j),
     .select_prefetch      (select_prefetch),
     .select_half          (select_half),
+    .power_slot           (power_slot),
+    .select_power         (select_power),
     .group_i              (group_i),
     .group_j              (group_j),
     .group_prefetch       (group_prefetch),
@@ -417,7 +408,11 @@ module xcorr
     .group_last           (group_last),
     .group_swap           (group_swap),
     .group_half           (group_half),
-    .group_prefetch_valid (group_prefetch_valid)
+    .group_prefetch_valid (group_prefetch_valid),
+    .power_sample         (power_sample),
+    .power_valid          (power_valid),
+    .power_first          (power_first),
+    .power_last           (power_last)
   );
 
   // lane groups; lane g*8 + m is lane m of group g
@@ -443,7 +438,7 @@ module xcorr
     );
   end
 
-  // sum collector
+  // sum collector, lane sums and channel powers
   logic                  sum_valid;
   logic [LANE_SUM_W-1:0] sum_re;
   logic [LANE_SUM_W-1:0] sum_im;
@@ -453,27 +448,30 @@ module xcorr
   logic                  collector_busy;
 
   sum_collector u_sum_collector (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .lane_sum_re (lane_sum_re),
-    .lane_sum_im (lane_sum_im),
-    .hand_valid  (hand_valid),
-    .hand_slot   (hand_slot),
-    .hand_bank   (hand_bank),
-    .hand_first  (hand_first),
-    .hand_keep   (hand_keep),
-    .sum_valid   (sum_valid),
-    .sum_re      (sum_re),
-    .sum_im      (sum_im),
-    .sum_index   (sum_index),
-    .sum_bank    (sum_bank),
-    .sum_first   (sum_first),
-    .busy        (collector_busy)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .lane_sum_re  (lane_sum_re),
+    .lane_sum_im  (lane_sum_im),
+    .hand_valid   (hand_valid),
+    .hand_slot    (hand_slot),
+    .hand_bank    (hand_bank),
+    .hand_first   (hand_first),
+    .hand_keep    (hand_keep),
+    .power_sample (power_sample),
+    .power_valid  (power_valid),
+    .power_first  (power_first),
+    .power_last   (power_last),
+    .sum_valid    (sum_valid),
+    .sum_re       (sum_re),
+    .sum_im       (sum_im),
+    .sum_index    (sum_index),
+    .sum_bank     (sum_bank),
+    .sum_first    (sum_first),
+    .busy         (collector_busy)
   );
 
   // visibility store
   logic                 drain_pending;
-  logic                 drain_bank;
   logic [8:0]           drain_batches;
   logic                 drain_cal;
   logic                 drain_truncated;
@@ -484,6 +482,7 @@ module xcorr
   logic [INDEX_W-1:0]   drain_index;
   logic                 drain_ready;
   logic                 drain_done;
+  logic                 snoop_valid;
 
   vis_store u_vis_store (
     .clk               (clk),
@@ -503,7 +502,6 @@ module xcorr
     .close_first_batch (close_first_batch),
     .bank_free         (bank_free),
     .drain_pending     (drain_pending),
-    .drain_bank        (drain_bank),
     .drain_batches     (drain_batches),
     .drain_cal         (drain_cal),
     .drain_truncated   (drain_truncated),
@@ -514,6 +512,7 @@ module xcorr
     .drain_index       (drain_index),
     .drain_ready       (drain_ready),
     .drain_done        (drain_done),
+    .snoop_valid       (snoop_valid),
     .bist_en           (bist_en),
     .bist_men          (bist_men),
     .bist_wen          (bist_wen),
@@ -540,7 +539,7 @@ module xcorr
     .track_enable   (track_enable),
     .drain_start    (drain_start),
     .drain_cal      (drain_cal),
-    .drain_valid    (drain_valid),
+    .drain_valid    (snoop_valid),
     .drain_ready    (drain_ready),
     .drain_data     (drain_data),
     .drain_index    (drain_index),
@@ -558,7 +557,6 @@ module xcorr
     .lite_alive        (lite_alive),
     .scan_en           (scan_en),
     .drain_pending     (drain_pending),
-    .drain_bank        (drain_bank),
     .drain_batches     (drain_batches),
     .drain_cal         (drain_cal),
     .drain_truncated   (drain_truncated),
@@ -569,9 +567,6 @@ module xcorr
     .drain_index       (drain_index),
     .drain_ready       (drain_ready),
     .drain_done        (drain_done),
-    .power_rd_bank     (power_rd_bank),
-    .power_rd_channel  (power_rd_channel),
-    .power_rd_data     (power_rd_data),
     .site_phasor       (site_phasor),
     .tracker_busy      (tracker_busy),
     .m_axis_tdata      (m_axis_tdata),

@@ -92,8 +92,8 @@ module clock_gate_check_tb;
 
   // Gated clocks
   // Every clock_gate instance in the RTL is probed here, and all of them run from clk.
-  localparam int GATES = GROUPS + 4;
-  localparam int TRACK_GATE = GROUPS + 3;
+  localparam int GATES = GROUPS + 2;
+  localparam int TRACK_GATE = GROUPS + 1;
 
   wire [GATES-1:0] gated_clk;
   string gate_name[GATES];
@@ -103,15 +103,11 @@ module clock_gate_check_tb;
     initial gate_name[g] = $sformatf("g_group[%0d].u_lane_group.u_gate", g);
   end
 
-  assign gated_clk[GROUPS] = dut.u_ingress.u_power_gate.gated_clk;
-  assign gated_clk[GROUPS + 1] = dut.u_ingress.u_integration_gate.gated_clk;
-  assign gated_clk[GROUPS + 2] = dut.u_correction.u_pipe_gate.gated_clk;
+  assign gated_clk[GROUPS] = dut.u_correction.u_pipe_gate.gated_clk;
   assign gated_clk[TRACK_GATE] = dut.u_fringe_tracker.u_track_gate.gated_clk;
 
   initial begin
-    gate_name[GROUPS] = "u_ingress.u_power_gate";
-    gate_name[GROUPS + 1] = "u_ingress.u_integration_gate";
-    gate_name[GROUPS + 2] = "u_correction.u_pipe_gate";
+    gate_name[GROUPS] = "u_correction.u_pipe_gate";
     gate_name[TRACK_GATE] = "u_fringe_tracker.u_track_gate";
   end
 

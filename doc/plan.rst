@@ -516,6 +516,39 @@ For example, with ``Pa = (16384, 0)`` and ``Pb = (0, 16384)`` we get
 ``W = (0, 16384)``, and ``V = (1000, 0)`` comes out as ``(0, 1000)``, since
 ``(1000 * 16384 + 8192) >>> 14`` is 1000.
 
+Correction pipeline
+-------------------
+
+The correction has to take a word every cycle, so unlike the tracker it is
+built for rate. Every word of the frame passes the same four stages, and the
+header and the powers do so with both phasors at 1.0. The pipeline and the
+frame builder stop together while the skid register of the east slice is
+full, and otherwise every stage moves on each cycle.
+
+=====  ================================================================
+Stage  Registers
+=====  ================================================================
+0      the word (64 bits), and ``Pa`` and ``Pb`` looked up by
+       ``channel_i / 4`` and ``channel_j / 4`` as the word is taken
+1      the word, and ``W`` rounded to 19 bits per part
+2      four sums of two products each, with ``W`` split into a signed
+       upper 10 bits and an unsigned lower 9 bits
+3      ``out.re`` and ``out.im``, rounded and saturated
+=====  ================================================================
+
+W has 19 bits so that it is exact for any pair of 16-bit phasors, not only
+for unit ones. The split of W keeps each product at 32 x 10 bits, and the two
+products of a part are added before the register (42 bits for the lower sums,
+43 for the upper). This stage is the unit's longest path. The last stage adds
+the upper sum, shifted by 9, to the lower one with the rounding constant, and
+saturates bits 45 to 14 of the result.
+
+Only two registers carry the word beside the phasor side, because the sites'
+phasors are looked up as the word is taken and W follows one stage later. The
+header keeps only its variable fields from the start of the drain. The frame
+number goes into the header word as it is sent and counts up once the header
+has left.
+
 Fringe tracker
 --------------
 

@@ -43,14 +43,13 @@ module correction
   localparam int INDEX_W = $clog2(VISIBILITIES);
   localparam int DRAIN_WORDS = VISIBILITIES + CHANNELS;
   localparam int WORD_W = 2 * VIS_W;
-  localparam int SITE_W = $clog2(SITES);
   localparam int PRODUCT_W = 2 * PHASOR_W;
   localparam int FACTOR_W = PHASOR_W + 3;
   localparam int LOW_W = 9;
   localparam int HIGH_W = FACTOR_W - LOW_W;
-  localparam int PART_W = VIS_W + LOW_W + 1;
+  localparam int LOW_SUM_W = VIS_W + LOW_W + 1;
+  localparam int HIGH_SUM_W = VIS_W + HIGH_W + 1;
   localparam int SUM_W = VIS_W + FACTOR_W + 2;
-  localparam int SCALED_W = SUM_W - 14;
   localparam logic signed [PHASOR_W-1:0] ONE = 16'sd16384;
   localparam logic [15:0] FRAME_MARK = 16'h5843;
 
@@ -131,6 +130,7 @@ module correction
   // frame builder
   frame_state_t      frame_state;
   logic [15:0]       frame_number;
+  logic [26:0]       header_fields;
   logic [WORD_W-1:0] header;
   logic [3:0]        channel_i;
   logic [3:0]        channel_j;
@@ -140,6 +140,8 @@ module correction
   logic              offer_last;
   logic [WORD_W-1:0] offer_data;
   logic              push;
+
+  assign header = {FRAME_MARK, header_fields[26:11], 5'd0, header_fields[10:0], frame_number};
 
   always_comb begin
     offer = 1'b0;
@@ -173,7 +175,7 @@ module correction
     if (!rst_n) begin
       frame_state <= FRAME_IDLE;
       frame_number <= '0;
-      header <= '0;
+      header_fields <= '0;
       channel_i <= '0;
       channel_j <= '0;
       lag <= '0;
@@ -184,8 +186,7 @@ module correction
         FRAME_IDLE: begin
           if (drain_start) begin
             frame_state <= FRAME_HEADER;
-            frame_number <= frame_number + 1'b1;
-            header <= {FRAME_MARK, drain_first_batch, 5'd0, drain_truncated, drain_cal, drain_batches, frame_number};
+            header_fields <= {drain_first_batch, drain_truncated, drain_cal, drain_batches};
             channel_i <= 4'd0;
             channel_j <= 4'd1;
             lag <= '0;
@@ -194,6 +195,7 @@ module correction
         FRAME_HEADER: begin
           if (push) begin
             frame_state <= FRAME_VISIBILITIES;
+            frame_number <= frame_number + 1'b1;
           end
         end
         FRAME_VISIBILITIES: begin
@@ -263,13 +265,14 @@ module correction
     .gated_clk   (pipe_clk)
   );
 
-  // stage 0: input word
-  logic              s0_valid;
-  logic              s0_last;
-  logic              s0_pass;
-  logic [WORD_W-1:0] s0_data;
-  logic [SITE_W-1:0] s0_site_a;
-  logic [SITE_W-1:0] s0_site_b;
+  // stage 0: input word, phasors of the two sites
+  logic                       s0_valid;
+  logic                       s0_last;
+  logic [WORD_W-1:0]          s0_data;
+  logic signed [PHASOR_W-1:0] pa_re;
+  logic signed [PHASOR_W-1:0] pa_im;
+  logic signed [PHASOR_W-1:0] pb_re;
+  logic signed [PHASOR_W-1:0] pb_im;
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -282,20 +285,31 @@ module correction
   end
 
   always_ff @(posedge pipe_clk) begin
-    s0_pass <= offer_pass;
     s0_data <= offer_data;
-    s0_site_a <= channel_i[3:2];
-    s0_site_b <= channel_j[3:2];
+    if (offer_pass) begin
+      pa_re <= ONE;
+      pa_im <= '0;
+      pb_re <= ONE;
+      pb_im <= '0;
+    end else begin
+      pa_re <= phasor[channel_i[3:2]][PHASOR_W-1:0];
+      pa_im <= phasor[channel_i[3:2]][2*PHASOR_W-1:PHASOR_W];
+      pb_re <= phasor[channel_j[3:2]][PHASOR_W-1:0];
+      pb_im <= phasor[channel_j[3:2]][2*PHASOR_W-1:PHASOR_W];
+    end
   end
 
-  // stage 1: phasors of the two sites
-  logic                       s1_valid;
-  logic                       s1_last;
-  logic [WORD_W-1:0]          s1_data;
-  logic signed [PHASOR_W-1:0] pa_re;
-  logic signed [PHASOR_W-1:0] pa_im;
-  logic signed [PHASOR_W-1:0] pb_re;
-  logic signed [PHASOR_W-1:0] pb_im;
+  // stage 1: W = conj(P_a) * P_b, rounded
+  logic                        s1_valid;
+  logic                        s1_last;
+  logic [WORD_W-1:0]           s1_data;
+  logic signed [PRODUCT_W+1:0] w_re_full;
+  logic signed [PRODUCT_W+1:0] w_im_full;
+  logic signed [FACTOR_W-1:0]  w_re;
+  logic signed [FACTOR_W-1:0]  w_im;
+
+  assign w_re_full = (PRODUCT_W + 2)'(pa_re * pb_re) + (PRODUCT_W + 2)'(pa_im * pb_im) + (PRODUCT_W + 2)'(8192);
+  assign w_im_full = (PRODUCT_W + 2)'(pa_re * pb_im) - (PRODUCT_W + 2)'(pa_im * pb_re) + (PRODUCT_W + 2)'(8192);
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -307,29 +321,33 @@ module correction
     end
   end
 
+  // W takes 19 bits so that any pair of 16-bit phasors is exact, not only the unit ones
   always_ff @(posedge pipe_clk) begin
     s1_data <= s0_data;
-    if (s0_pass) begin
-      pa_re <= ONE;
-      pa_im <= '0;
-      pb_re <= ONE;
-      pb_im <= '0;
-    end else begin
-      pa_re <= phasor[s0_site_a][PHASOR_W-1:0];
-      pa_im <= phasor[s0_site_a][2*PHASOR_W-1:PHASOR_W];
-      pb_re <= phasor[s0_site_b][PHASOR_W-1:0];
-      pb_im <= phasor[s0_site_b][2*PHASOR_W-1:PHASOR_W];
-    end
+    w_re <= FACTOR_W'(w_re_full >>> 14);
+    w_im <= FACTOR_W'(w_im_full >>> 14);
   end
 
-  // stage 2: phasor products
-  logic                        s2_valid;
-  logic                        s2_last;
-  logic [WORD_W-1:0]           s2_data;
-  logic signed [PRODUCT_W-1:0] p_re_re;
-  logic signed [PRODUCT_W-1:0] p_im_im;
-  logic signed [PRODUCT_W-1:0] p_re_im;
-  logic signed [PRODUCT_W-1:0] p_im_re;
+  // stage 2: products, W split into a signed high part and an unsigned low part
+  logic                         s2_valid;
+  logic                         s2_last;
+  logic signed [VIS_W-1:0]      v_re;
+  logic signed [VIS_W-1:0]      v_im;
+  logic signed [LOW_W:0]        w_re_low;
+  logic signed [LOW_W:0]        w_im_low;
+  logic signed [HIGH_W-1:0]     w_re_high;
+  logic signed [HIGH_W-1:0]     w_im_high;
+  logic signed [LOW_SUM_W-1:0]  re_low;
+  logic signed [HIGH_SUM_W-1:0] re_high;
+  logic signed [LOW_SUM_W-1:0]  im_low;
+  logic signed [HIGH_SUM_W-1:0] im_high;
+
+  assign v_re = s1_data[VIS_W-1:0];
+  assign v_im = s1_data[WORD_W-1:VIS_W];
+  assign w_re_low = {1'b0, w_re[LOW_W-1:0]};
+  assign w_im_low = {1'b0, w_im[LOW_W-1:0]};
+  assign w_re_high = w_re[FACTOR_W-1:LOW_W];
+  assign w_im_high = w_im[FACTOR_W-1:LOW_W];
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -341,126 +359,31 @@ module correction
     end
   end
 
+  // Each part's two products are added before the register, which halves the registers of this stage.
+  // This is the longest path of the unit, so keep W and the visibility straight from flip-flops.
   always_ff @(posedge pipe_clk) begin
-    s2_data <= s1_data;
-    p_re_re <= pa_re * pb_re;
-    p_im_im <= pa_im * pb_im;
-    p_re_im <= pa_re * pb_im;
-    p_im_re <= pa_im * pb_re;
+    re_low <= LOW_SUM_W'(v_re * w_re_low) - LOW_SUM_W'(v_im * w_im_low);
+    re_high <= HIGH_SUM_W'(v_re * w_re_high) - HIGH_SUM_W'(v_im * w_im_high);
+    im_low <= LOW_SUM_W'(v_re * w_im_low) + LOW_SUM_W'(v_im * w_re_low);
+    im_high <= HIGH_SUM_W'(v_re * w_im_high) + HIGH_SUM_W'(v_im * w_re_high);
   end
 
-  // stage 3: W = conj(P_a) * P_b, rounded
-  logic                          s3_valid;
-  logic                          s3_last;
-  logic [WORD_W-1:0]             s3_data;
-  logic signed [PRODUCT_W+1:0]   w_re_full;
-  logic signed [PRODUCT_W+1:0]   w_im_full;
-  logic signed [FACTOR_W-1:0]    w_re;
-  logic signed [FACTOR_W-1:0]    w_im;
+  // stage 3: sums, rounding, saturation to 32 bits
+  logic signed [SUM_W-1:0] re_sum;
+  logic signed [SUM_W-1:0] im_sum;
+  logic [VIS_W-1:0]        re_out;
+  logic [VIS_W-1:0]        im_out;
 
-  assign w_re_full = (PRODUCT_W + 2)'(p_re_re) + (PRODUCT_W + 2)'(p_im_im) + (PRODUCT_W + 2)'(8192);
-  assign w_im_full = (PRODUCT_W + 2)'(p_re_im) - (PRODUCT_W + 2)'(p_im_re) + (PRODUCT_W + 2)'(8192);
+  assign re_sum = (SUM_W'(re_high) <<< LOW_W) + SUM_W'(re_low) + SUM_W'(8192);
+  assign im_sum = (SUM_W'(im_high) <<< LOW_W) + SUM_W'(im_low) + SUM_W'(8192);
 
-  always_ff @(posedge pipe_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s3_valid <= 1'b0;
-      s3_last <= 1'b0;
-    end else begin
-      s3_valid <= s2_valid;
-      s3_last <= s2_last;
-    end
-  end
-
-  // W takes 19 bits so that any pair of 16-bit phasors is exact, not only the unit ones
-  always_ff @(posedge pipe_clk) begin
-    s3_data <= s2_data;
-    w_re <= FACTOR_W'(w_re_full >>> 14);
-    w_im <= FACTOR_W'(w_im_full >>> 14);
-  end
-
-  // stage 4: partial products, W split into a signed high part and an unsigned low part
-  logic                        s4_valid;
-  logic                        s4_last;
-  logic signed [VIS_W-1:0]     v_re;
-  logic signed [VIS_W-1:0]     v_im;
-  logic signed [LOW_W:0]       w_re_low;
-  logic signed [LOW_W:0]       w_im_low;
-  logic signed [HIGH_W-1:0]    w_re_high;
-  logic signed [HIGH_W-1:0]    w_im_high;
-  logic signed [PART_W-1:0]    re_low_a;
-  logic signed [PART_W-1:0]    re_low_b;
-  logic signed [PART_W-1:0]    re_high_a;
-  logic signed [PART_W-1:0]    re_high_b;
-  logic signed [PART_W-1:0]    im_low_a;
-  logic signed [PART_W-1:0]    im_low_b;
-  logic signed [PART_W-1:0]    im_high_a;
-  logic signed [PART_W-1:0]    im_high_b;
-
-  assign v_re = s3_data[VIS_W-1:0];
-  assign v_im = s3_data[WORD_W-1:VIS_W];
-  assign w_re_low = {1'b0, w_re[LOW_W-1:0]};
-  assign w_im_low = {1'b0, w_im[LOW_W-1:0]};
-  assign w_re_high = w_re[FACTOR_W-1:LOW_W];
-  assign w_im_high = w_im[FACTOR_W-1:LOW_W];
-
-  always_ff @(posedge pipe_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s4_valid <= 1'b0;
-      s4_last <= 1'b0;
-    end else begin
-      s4_valid <= s3_valid;
-      s4_last <= s3_last;
-    end
-  end
-
-  always_ff @(posedge pipe_clk) begin
-    re_low_a <= PART_W'(v_re * w_re_low);
-    re_low_b <= PART_W'(v_im * w_im_low);
-    re_high_a <= PART_W'(v_re * w_re_high);
-    re_high_b <= PART_W'(v_im * w_im_high);
-    im_low_a <= PART_W'(v_re * w_im_low);
-    im_low_b <= PART_W'(v_im * w_re_low);
-    im_high_a <= PART_W'(v_re * w_im_high);
-    im_high_b <= PART_W'(v_im * w_re_high);
-  end
-
-  // stage 5: sums, rounding
-  logic                       s5_valid;
-  logic                       s5_last;
-  logic signed [SUM_W-1:0]    re_sum;
-  logic signed [SUM_W-1:0]    im_sum;
-  logic signed [SCALED_W-1:0] re_scaled;
-  logic signed [SCALED_W-1:0] im_scaled;
-
-  assign re_sum = ((SUM_W'(re_high_a) - SUM_W'(re_high_b)) <<< LOW_W) + SUM_W'(re_low_a) - SUM_W'(re_low_b) + SUM_W'(8192);
-  assign im_sum = ((SUM_W'(im_high_a) + SUM_W'(im_high_b)) <<< LOW_W) + SUM_W'(im_low_a) + SUM_W'(im_low_b) + SUM_W'(8192);
-
-  always_ff @(posedge pipe_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s5_valid <= 1'b0;
-      s5_last <= 1'b0;
-    end else begin
-      s5_valid <= s4_valid;
-      s5_last <= s4_last;
-    end
-  end
-
-  always_ff @(posedge pipe_clk) begin
-    re_scaled <= SCALED_W'(re_sum >>> 14);
-    im_scaled <= SCALED_W'(im_sum >>> 14);
-  end
-
-  // stage 6: saturation to 32 bits
-  logic [VIS_W-1:0] re_out;
-  logic [VIS_W-1:0] im_out;
-
-  function automatic logic [VIS_W-1:0] saturate(input logic signed [SCALED_W-1:0] value);
-    logic [SCALED_W-VIS_W:0] upper;
-    upper = value[SCALED_W-1:VIS_W-1];
+  function automatic logic [VIS_W-1:0] saturate(input logic signed [SUM_W-1:0] sum);
+    logic [SUM_W-VIS_W-14:0] upper;
+    upper = sum[SUM_W-1:VIS_W+13];
     if ((upper == '0) || (upper == '1)) begin
-      return value[VIS_W-1:0];
+      return sum[VIS_W+13:14];
     end
-    return value[SCALED_W-1] ? {1'b1, {(VIS_W - 1){1'b0}}} : {1'b0, {(VIS_W - 1){1'b1}}};
+    return sum[SUM_W-1] ? {1'b1, {(VIS_W - 1){1'b0}}} : {1'b0, {(VIS_W - 1){1'b1}}};
   endfunction
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
@@ -468,21 +391,21 @@ module correction
       out_valid <= 1'b0;
       out_last <= 1'b0;
     end else begin
-      out_valid <= s5_valid;
-      out_last <= s5_last;
+      out_valid <= s2_valid;
+      out_last <= s2_last;
     end
   end
 
   always_ff @(posedge pipe_clk) begin
-    re_out <= saturate(re_scaled);
-    im_out <= saturate(im_scaled);
+    re_out <= saturate(re_sum);
+    im_out <= saturate(im_sum);
   end
 
   assign out_data = {im_out, re_out};
 
   // checks
   empty_between_frames: assert property (@(posedge clk)
-    (frame_state == FRAME_IDLE) |-> !(s0_valid | s1_valid | s2_valid | s3_valid | s4_valid | s5_valid | out_valid));
+    (frame_state == FRAME_IDLE) |-> !(s0_valid | s1_valid | s2_valid | out_valid));
   drain_in_order: assert property (@(posedge clk)
     (drain_valid && drain_ready) |-> (drain_index[3:0] == lag));
 

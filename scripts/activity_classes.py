@@ -24,10 +24,8 @@ CLASSES = [
     ("store read-modify-write", ["u_vis_store.rmw_re", "u_vis_store.rmw_im", "u_vis_store.macro_din"]),
     ("store read and drain", ["u_vis_store.g_macro[*].u_sram.dout", "u_vis_store.buffer"]),
     ("correction", [CORRECTION + name for name in (
-        "s0_data", "s1_data", "s2_data", "s3_data", "pa_re", "pa_im", "pb_re", "pb_im",
-        "p_re_re", "p_im_im", "p_re_im", "p_im_re", "w_re", "w_im",
-        "re_low_a", "re_low_b", "re_high_a", "re_high_b", "im_low_a", "im_low_b", "im_high_a", "im_high_b",
-        "re_scaled", "im_scaled", "re_out", "im_out", "slice_data", "skid_data")]),
+        "s0_data", "s1_data", "pa_re", "pa_im", "pb_re", "pb_im", "w_re", "w_im",
+        "re_low", "re_high", "im_low", "im_high", "re_out", "im_out", "slice_data", "skid_data")]),
     ("tracker", [TRACKER + name for name in (
         "x_re", "x_im", "x_high_re", "x_high_im", "y_re", "y_im", "digit_re", "digit_im",
         "product_re", "product_im", "acc_re", "acc_im", "sum_pair_re", "sum_pair_im",

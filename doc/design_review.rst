@@ -140,7 +140,7 @@ Bench runs are named by their plusargs, flow runs by their record in ``runs/``.
    * - DR-16
      - With the 2.0 budgets, the 1.0 rule (cell count nearest 105,000 within 7 mm2) picks 24 lanes over 32, and after recovery it could fall back to 16.
      - serious
-     - ``LANES`` is the largest value within 7 mm2 and under 150,000 synthesized cells, and at least 24 (specification, Release 2.0 at 24 lanes).
+     - ``LANES`` is the largest value within 7 mm2 and under 150,000 synthesized cells, and at least 24 (specification, Release 2.0).
      - Synthesis at 24 and 32 lanes with the outline of each.
      - open
    * - DR-17

@@ -21,8 +21,9 @@ Sizes
 
 We size everything from the lane count. ``LANES`` is the only sizing parameter
 and lives in ``xcorr_pkg`` with the other constants. It may be 16, 24, 32 or
-40. The plan started from 32, and the first synthesis set it to 16 (see
-below). Every macro stays at full size whatever its value.
+40. Release 1.0 took 16 at its first synthesis, and release 2.0 takes 32
+after the area recovery below. Every macro stays at full size whatever its
+value.
 
 A lane computes one lag of one channel pair per cycle. Eight lanes form a group
 and share one job, which is one baseline and one half of the lag range (lags 0
@@ -30,13 +31,13 @@ to 7 or 8 to 15). One sample instant holds 120 x 16 = 1,920 lag products, or
 120 x 2 = 240 jobs.
 
 =====================  ===========  ====================
-Quantity               At 16 lanes  Rule
+Quantity               At 32 lanes  Rule
 =====================  ===========  ====================
-Groups                 2            ``LANES / 8``
-Slots per batch        120          240 jobs / groups. A slot is 96 cycles, one cycle per set of the batch
-Cycles per batch       11,520       slots x 96
-Cycles per sample set  120          1,920 / ``LANES``
-Sample rate carried    1.25 MS/s    150 MHz / cycles per set
+Groups                 4            ``LANES / 8``
+Slots per batch        60           240 jobs / groups. A slot is 96 cycles, one cycle per set of the batch
+Cycles per batch       5,760        slots x 96
+Cycles per sample set  60           1,920 / ``LANES``
+Sample rate carried    2.5 MS/s     150 MHz / cycles per set
 =====================  ===========  ====================
 
 The rate carried scales with the lanes.
@@ -54,14 +55,12 @@ Batches and slots run back to back with no idle cycle, so in steady state the
 lanes spend exactly 1,920 lane-cycles on each sample set. The sustained
 workload run measures this figure, and it must not exceed 1,920.
 
-``LANES`` is chosen after the first synthesis. It takes the value whose cell
-count comes nearest 105,000 among those whose die, at 62% starting utilization
-and with its core margin, stays within 7 mm2 (see `Die size`_). One group
-costs about 0.25 mm2 of cells, more than the area slack, so in practice the
-area test decides.
-
-The first synthesis (run record ``runs/synth_lanes.rst``) gave these counts,
-with the outline at 62% starting utilization:
+For release 1.0, ``LANES`` was the value whose cell count came nearest
+105,000 among those whose die, at 62% starting utilization and with its core
+margin, stays within 7 mm2 (see `Die size`_). Release 2.0 has its own rule,
+given in the next section. The first synthesis (run record
+``runs/synth_lanes.rst``) gave these counts, with the outline at 62% starting
+utilization:
 
 =========  =======  ====================  =========  ============
 ``LANES``  Cells    Cell area, with scan  Outline    Within 7 mm2
@@ -75,14 +74,15 @@ with the outline at 62% starting utilization:
 A lane group costs about 0.31 mm2 of cells with scan, and the part that does
 not scale with the lanes about 1.2 mm2, both more than planned. Only 16 lanes
 keep the outline within 7 mm2, and 112,195 is also the count nearest 105,000,
-so ``LANES`` is 16 and the block carries 1.25 MS/s.
+so ``LANES`` was 16 and release 1.0 carries 1.25 MS/s.
 
-Release 2.0 at 24 lanes
------------------------
+Release 2.0
+-----------
 
 Release 1.0 carries 1.25 MS/s at 16 lanes, half of the channelizer's
-2.5 MS/s. Release 2.0 takes the block to 24 lanes (1.875 MS/s, 80 cycles a
-set) within the same 7 mm2, by taking area out of the logic. The function,
+2.5 MS/s. Release 2.0 was planned at 24 lanes (1.875 MS/s, 80 cycles a set)
+within the same 7 mm2, by taking area out of the logic, and the recovery
+turned out large enough for 32 lanes (2.5 MS/s, 60 cycles a set). The function,
 the frame, the register map, the ports and their edges, the 24 macros, the
 clocks, the modes, the port budgets and the IR limits stay as in 1.0. Only
 ``LANES``, the outline and the rate carried change.
@@ -134,6 +134,12 @@ area. The recovery takes out registers that do no arithmetic first.
        the eight lanes of a group
      - 0.06 mm2
      - 0.134 mm2 (three groups)
+   * - ``correction``
+     - Four register stages in place of seven. The phasor lookup moves into
+       the first stage, the two products of each part are added before their
+       register, and the header keeps only its changing fields.
+     - none
+     - 0.041 mm2
    * - flow
      - Buffer trees that synthesis builds for fan-out are removed by the scan
        stage, before the die is sized (see `Die size`_). The placer would
@@ -146,9 +152,26 @@ area. The recovery takes out registers that do no arithmetic first.
 The measured figures are cell area with scan at 24 lanes, from synthesis of
 the 1.0 RTL and of the RTL with each change (run records
 ``runs/lanes24_baseline.rst`` and ``runs/area_recovery.rst``). Together the
-RTL changes take 0.537 mm2 out, against the 0.21 mm2 planned for them,
+RTL changes before the correction unit's take 0.537 mm2 out, against the
+0.21 mm2 planned for them,
 mostly because the tracker's two multipliers and the ingress power
 registers were larger than the census of flip-flops showed.
+
+With every change in, synthesis at three values of ``LANES`` gives these
+figures (run record ``runs/area_recovery.rst``). The sized area leaves out the
+buffer trees, as the die rule counts it.
+
+=========  =======  ==========  ================  ===============================  ============
+``LANES``  Cells    With scan   Sized cell area   Outline at 62%                   Within 7 mm2
+=========  =======  ==========  ================  ===============================  ============
+24         99,169   1.545 mm2   1.510 mm2         3079.20 x 2052.54 um, 6.320 mm2  yes
+32         116,796  1.800 mm2   1.756 mm2         3175.20 x 2116.80 um, 6.721 mm2  yes
+40         134,886  2.061 mm2   2.011 mm2         3271.68 x 2181.06 um, 7.136 mm2  no
+=========  =======  ==========  ================  ===============================  ============
+
+All three stay under 150,000 cells, and 40 lanes break 7 mm2, so ``LANES`` is
+32 for release 2.0 and the block carries the channelizer's full 2.5 MS/s.
+32 lanes also stay within the 1.90 mm2 budget with the buffer trees counted.
 
 Two items stay. Every store macro keeps its own ``DOUT`` register, because
 memory BIST compares all 16 macros in one cycle, and one register a bank
@@ -1070,23 +1093,25 @@ holds 559 rows of core, 3197.28 x 2113.02 um.
 Outline at RTL freeze
 ---------------------
 
-The RTL was frozen at commit ``9b0fe1d``, and the outline is fixed from its
-first synthesis at 62% starting utilization:
+Release 2.0's RTL was frozen with ``LANES`` at 32, and the outline is fixed
+from its synthesis at 62% starting utilization (1.756 mm2 of cells as placement
+starts, 2.261 mm2 of macros):
 
 =================  ==============
 Figure             Value
 =================  ==============
-``width``          3197.76 um
-``height``         2131.92 um
-``die_area_um2``   6,817,368.5
+``width``          3175.20 um (6,615 sites)
+``height``         2116.80 um (560 rows)
+``die_area_um2``   6,721,263.4
 Core               20.16 um inside the die at the sides, 22.68 um at top and bottom
 =================  ==============
 
-Later RTL changes need a reason from a report, a review or a failing test. One
-has been made: synthesis reported that the tracker's pair-sum reads could pass
-the end of their six-entry arrays, so the selects now cover only the six pairs
-(commit ``d40eecf``). It took the netlist from 112,195 to 111,789 cells, and the
-outline stayed as frozen.
+Release 1.0 was frozen at commit ``9b0fe1d`` with a die of 3197.76 x 2131.92 um
+(6,817,368.5 um2). One RTL change followed it: synthesis reported that the
+tracker's pair-sum reads could pass the end of their six-entry arrays, so the
+selects were cut to the six pairs (commit ``d40eecf``), and the outline stayed
+as frozen. Later RTL changes of release 2.0 likewise need a reason from a
+report, a review or a failing test.
 
 Macro placement
 ---------------

@@ -39,4 +39,11 @@ if {$plain > 0} {
   error "scan: $plain plain flip-flops left"
 }
 
+# Synthesis buffer trees
+# The placer removes the fan-out trees that synthesis builds and buffers by place, so they go before the die
+# is sized and count in no utilization figure.
+set before [llength [$block getInsts]]
+remove_buffers
+puts "scan: [expr {$before - [llength [$block getInsts]]}] synthesis buffers removed"
+
 save_stage

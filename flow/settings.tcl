@@ -1,9 +1,10 @@
 # Layout settings by stage
 
 # Floorplan
-# Outline fixed at RTL freeze, a 1.5:1 rectangle sized for 62% utilization by the synthesized area then.
-set frozen_die_width 3197.76
-set frozen_die_height 2131.92
+# Outline fixed at the release 2.0 RTL freeze (LANES 32), a 1.5:1 rectangle of whole rows and sites sized for
+# 62% starting utilization of the netlist that placement starts from.
+set frozen_die_width 3175.20
+set frozen_die_height 2116.80
 # Whole sites across and whole rows up, so that cells, rows and tracks stay in step.
 set core_margin_x 20.16
 set core_margin_y 22.68

@@ -1,7 +1,7 @@
 package xcorr_pkg;
 
   // sizing parameter: lane count, 16 to 40 in steps of 8
-  localparam int LANES = 16;
+  localparam int LANES = 32;
   localparam int LAGS_PER_GROUP = 8;
   localparam int GROUPS = LANES / LAGS_PER_GROUP;
 

@@ -54,3 +54,7 @@ L4,d87b149; L3 with a routed repair margin of 0.05 ns,ECO on routed layout,0.192
 F1,8e224a9 clean checkout; make signoff with --record; layout identical to L4,whole sign-off and own checks,0.106 (shift) 0.193 (func),0.000,0.061,0,0,4248715
 F2,8e224a9 clean checkout after F1; signoff run --release,release sign-off,0.106 (shift) 0.193 (func),0.000,0.061,0,0,4248715
 B24,8e224a9 RTL with LANES 24 (scratch copy); release 2.0 baseline,synthesis,+0.14 (estimate),not run,not run,not run,not run,2123654
+A24,8bf59cb RTL with LANES 24 (scratch copy); release 2.0 recovery,synthesis,+0.20 (estimate),not run,not run,not run,not run,1545079
+A32,8bf59cb RTL with LANES 32; release 2.0 RTL freeze,synthesis,+0.14 (estimate),not run,not run,not run,not run,1799763
+A40,8bf59cb RTL with LANES 40 (scratch copy); outline 7.136 mm2 over the bound,synthesis,+0.21 (estimate),not run,not run,not run,not run,2061035
+T32,fe0f9e4 RTL with LANES 32 (scratch copy); first layout at 32 lanes; 3 gcells over at global route,ECO on routed layout,0.068,0.000,0.042,3,0,not recorded

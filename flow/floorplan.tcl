@@ -189,42 +189,7 @@ foreach inst [concat $ring $store] {
 # Rows off the macros
 cut_rows
 
-# Halos
-# Cells stay 20 um clear of every macro edge but the pin edge, which opens onto a channel where the capture
-# flip-flops must sit beside the DOUT pins.
-proc keep_out {x1 y1 x2 y2} {
-  global core_lx core_ly core_ux core_uy
-  set x1 [expr {max($x1, $core_lx)}]
-  set y1 [expr {max($y1, $core_ly)}]
-  set x2 [expr {min($x2, $core_ux)}]
-  set y2 [expr {min($y2, $core_uy)}]
-  if {$x2 - $x1 > 0.01 && $y2 - $y1 > 0.01} {
-    create_blockage -region [list $x1 $y1 $x2 $y2]
-  }
-}
-
-foreach inst [concat $ring $store] {
-  set box [$inst getBBox]
-  set x1 [expr {[$box xMin] / double($dbu)}]
-  set y1 [expr {[$box yMin] / double($dbu)}]
-  set x2 [expr {[$box xMax] / double($dbu)}]
-  set y2 [expr {[$box yMax] / double($dbu)}]
-  set h $macro_halo
-  keep_out [expr {$x1 - $h}] $y1 $x1 $y2
-  keep_out $x2 $y1 [expr {$x2 + $h}] $y2
-  if {[$inst getOrient] eq "R0"} {
-    keep_out [expr {$x1 - $h}] $y2 [expr {$x2 + $h}] [expr {$y2 + $h}]
-  } else {
-    keep_out [expr {$x1 - $h}] [expr {$y1 - $h}] [expr {$x2 + $h}] $y1
-  }
-}
-
-# Store corridors
-# The gap between the two macro columns of a bank is kept free of cells over the bank's whole height, and a
-# little beyond it into the logic between the banks, so that the nets of both channels run straight between
-# the channels and that logic without crowding at the corridor's mouth.
-# The rows are cut out of the corridor as well, because their rails would join TopMetal1 through via stacks
-# that take Metal2 and Metal4 tracks from it.
+# Rows cut out of a region, keeping whole sites on either side
 proc cut_rows_in {x1 y1 x2 y2} {
   global block dbu
   set x1 [expr {round($x1 * $dbu)}]
@@ -251,12 +216,57 @@ proc cut_rows_in {x1 y1 x2 y2} {
   }
 }
 
+# Halos
+# Cells stay 20 um clear of every macro edge but the pin edge, which opens onto a channel where the capture
+# flip-flops must sit beside the DOUT pins.
+proc keep_out {x1 y1 x2 y2} {
+  global core_lx core_ly core_ux core_uy
+  set x1 [expr {max($x1, $core_lx)}]
+  set y1 [expr {max($y1, $core_ly)}]
+  set x2 [expr {min($x2, $core_ux)}]
+  set y2 [expr {min($y2, $core_uy)}]
+  if {$x2 - $x1 > 0.01 && $y2 - $y1 > 0.01} {
+    create_blockage -region [list $x1 $y1 $x2 $y2]
+  }
+}
+
+# The halos hold no rows either. A rail there would only join a TopMetal1 strap through a via stack, whose
+# pads take the tracks that run along the macro's edge.
+proc halo {x1 y1 x2 y2} {
+  keep_out $x1 $y1 $x2 $y2
+  cut_rows_in $x1 $y1 $x2 $y2
+}
+
+foreach inst [concat $ring $store] {
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] / double($dbu)}]
+  set y1 [expr {[$box yMin] / double($dbu)}]
+  set x2 [expr {[$box xMax] / double($dbu)}]
+  set y2 [expr {[$box yMax] / double($dbu)}]
+  set h $macro_halo
+  halo [expr {$x1 - $h}] $y1 $x1 $y2
+  halo $x2 $y1 [expr {$x2 + $h}] $y2
+  if {[$inst getOrient] eq "R0"} {
+    halo [expr {$x1 - $h}] $y2 [expr {$x2 + $h}] [expr {$y2 + $h}]
+  } else {
+    halo [expr {$x1 - $h}] [expr {$y1 - $h}] [expr {$x2 + $h}] $y1
+  }
+}
+
+# Store corridors
+# The gap between the two macro columns of a bank is kept free of cells over the bank's whole height, and a
+# little beyond it into the logic between the banks, so that the nets of both channels run straight between
+# the channels and that logic without crowding at the corridor's mouth.
+# The rows are cut out of the corridor as well, because their rails would join TopMetal1 through via stacks
+# that take Metal2 and Metal4 tracks from it.
+
 foreach rows [list $north_rows $south_rows] {
   set ys [lmap row $rows {lindex $row 0}]
   set corridor [list [expr {$west_x + $store_width}] [expr {[tcl::mathfunc::min {*}$ys] - $corridor_mouth}] \
     $east_x [expr {[tcl::mathfunc::max {*}$ys] + $store_height + $corridor_mouth}]]
   keep_out {*}$corridor
-  cut_rows_in {*}$corridor
+  lassign $corridor x1 y1 x2 y2
+  cut_rows_in [expr {$x1 - $corridor_row_margin}] $y1 [expr {$x2 + $corridor_row_margin}] $y2
 }
 
 # Channel density

@@ -11,17 +11,23 @@ set core_margin_y 22.68
 set macro_halo 20.0
 # Space between the backs of two macro pairs, which their halos cover.
 set back_gap 5.0
-# Logic channel between the pin edges of a face-to-face pair.
+# Logic channel between the pin edges of a face-to-face pair. A store channel carries about 320 nets of its
+# east pair out through one mouth into the corridor, which at 32 lanes took 146 um.
 set ring_channel 130.0
-set store_channel 134.0
+set store_channel 146.0
 # Most cell density in a channel during global placement, in percent.
 set ring_channel_density 50
 set store_channel_density 20
 # Space between the two store macros of one row. It holds no cells and serves as a vertical corridor from the
-# middle of each store channel to the logic between the banks. At 40 and 80 um it overflowed.
-set side_gap 110.0
+# middle of each store channel to the logic between the banks. At 40 and 80 um it overflowed, and at 110 um
+# by a track at 32 lanes.
+set side_gap 124.0
 # Cell-free length of a corridor beyond its bank, towards the middle of the die.
 set corridor_mouth 60.0
+# The channels have no rows for this far on either side of a corridor. A rail there would join a TopMetal1
+# strap through a via stack, whose pads take horizontal tracks just where the channel's wires turn into the
+# corridor.
+set corridor_row_margin 40.0
 
 # Routing layers
 set signal_layers Metal2-Metal5
@@ -85,8 +91,8 @@ set routed_setup_margin 0.05
 
 # Global routing capacity cuts
 # The routed die uses about a fifth of its tracks, so the cuts are small. Metal2 and Metal3, where the cells'
-# pins are reached, keep one.
-set layer_adjustments {Metal2 0.05 Metal3 0.1 Metal4 0.0 Metal5 0.0}
+# pins are reached, keep one. Metal3 kept a tenth until the store channels' mouths ran a track short.
+set layer_adjustments {Metal2 0.05 Metal3 0.05 Metal4 0.0 Metal5 0.0}
 
 # Fill
 # Decap cells break the kit's Metal1 rule, so the rows are filled with plain fill cells.

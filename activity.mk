@@ -4,14 +4,14 @@ ACTIVITY_DIR := $(CHECKS)/activity
 ACTIVITY_PERIOD_NS := 6.667
 
 # Windows
-# Each window is one batch time (11,520 cycles at 16 lanes) that holds the drain of a calibration integration
-# and the tracker update after it. In this testbench batch n starts at cycle 1,056 + 11,520 n, so the windows
+# Each window is one batch time (5,760 cycles at 32 lanes) that holds the drain of a calibration integration
+# and the tracker update after it. In this testbench batch n starts at cycle 1,056 + 5,760 n, so the windows
 # open 16 cycles before batch 3 of the virus and random cases and before batch 6 of the workload, whose first
 # calibration integration is batches 3 to 5. The script checks that each window holds both.
-ACTIVITY_CYCLES := 11520
-activity_start_virus := 35600
-activity_start_random := 35600
-activity_start_workload := 70160
+ACTIVITY_CYCLES := 5760
+activity_start_virus := 18320
+activity_start_random := 18320
+activity_start_workload := 35600
 activity_args_virus := +test=virus
 activity_args_random := +test=virus +case=random
 activity_args_workload := +test=workload

@@ -3,6 +3,7 @@
 
 import math
 import os
+import re
 import sys
 from pathlib import Path
 
@@ -109,7 +110,7 @@ def beacon_samples(rng, count, drifts=SITE_DRIFTS):
 #   a copy of one anti-periodic sequence, which sets the sign pattern of the visibilities,
 #   a small seeded noise, which keeps the lag-0 visibilities that the tracker reads unequal.
 # The four tables below are the output of python3 model/cases.py --search-virus, which runs
-# search_virus with SEARCH_SEED in about three minutes.
+# search_virus with SEARCH_SEED in about two minutes at 32 lanes.
 VIRUS_PERIOD = 32
 TONE_AMPLITUDE = 91
 SEQUENCE_LIMIT = 24
@@ -118,11 +119,11 @@ NOISE_SEED = 909
 SEARCH_SEED = 2
 SEARCH_STEPS = 2500
 
-VIRUS_TONES = [12, 4, 6, 5, 9, 7, 2, 11, 13, 3, 15, 14, 0, 10, 8, 1]
-VIRUS_TONE_PHASES = [35, 23, 9, 55, 27, 42, 44, 53, 30, 14, 34, 59, 56, 55, 43, 24]
-VIRUS_SEQUENCE = [[4, -18], [-9, 10], [-11, 6], [-5, 4], [8, 16], [9, -8], [-15, 22], [24, -14],
-                  [-1, 8], [18, 1], [-19, 6], [-18, 18], [3, -10], [0, 3], [7, -7], [8, 5]]
-VIRUS_TURNS = [0, 3, 2, 2, 0, 1, 0, 1, 0, 2, 0, 2, 0, 3, 3, 1]
+VIRUS_TONES = [12, 7, 0, 1, 9, 6, 13, 5, 14, 3, 11, 4, 2, 15, 8, 10]
+VIRUS_TONE_PHASES = [35, 15, 8, 47, 32, 42, 38, 60, 29, 14, 34, 59, 5, 55, 29, 24]
+VIRUS_SEQUENCE = [[3, -24], [-16, 0], [-7, 4], [4, 5], [6, 10], [18, 7], [-19, 18], [17, -21],
+                  [9, 4], [6, -3], [-11, 8], [-19, 24], [-15, -8], [22, 1], [-6, -13], [24, 7]]
+VIRUS_TURNS = [1, 2, 0, 1, 3, 2, 2, 2, 0, 1, 1, 2, 3, 0, 1, 1]
 
 
 def virus_period(tones, phases, sequence, turns):
@@ -166,6 +167,15 @@ def virus_reference():
 def virus_ratios(period, reference):
     switching = model.register_switching(repeat_period(period, set_count(2)), 1)
     return {name: switching[name] / reference[name] for name in reference}
+
+
+def check_lanes():
+    """Stop when the switching model's lane count is not the design's, since the virus would
+    then be tuned to another schedule."""
+    package = (ROOT / "rtl" / "xcorr_pkg.sv").read_text()
+    lanes = int(re.search(r"localparam int LANES = (\d+);", package).group(1))
+    if lanes != model.SWITCHING_LANES:
+        sys.exit(f"LANES is {lanes} in rtl/xcorr_pkg.sv but {model.SWITCHING_LANES} in the switching model")
 
 
 def search_virus(seed=SEARCH_SEED, steps=SEARCH_STEPS, report=None):
@@ -355,6 +365,7 @@ def degrees(angle):
 
 
 def main():
+    check_lanes()
     rows = []
     total = 0
     for name, (build, text) in CASES_BY_NAME.items():
@@ -387,6 +398,7 @@ def main():
 
 
 def print_search(seed):
+    check_lanes()
     tones, phases, sequence, turns = search_virus(seed, report=print)
     print(f"VIRUS_TONES = {tones}")
     print(f"VIRUS_TONE_PHASES = {phases}")

@@ -414,10 +414,10 @@ def run(sets, strobes, beacon, loop_gain=LOOP_GAIN_RESET, ctrl=CTRL_RESET):
 # The Hamming-distance model of "CPA on Hardware Implementation of COLM Authenticated Cipher and
 # Protection Using DOM" (section 2.1) counts the bits that differ between a register's value in
 # one cycle and the next. Only the data registers of the path from the ring to the store are
-# followed here, in the order in which the RTL loads them at 16 lanes.
-SWITCHING_LANES = 16
+# followed here, in the order in which the RTL loads them. SWITCHING_LANES must equal LANES in
+# rtl/xcorr_pkg.sv, because the schedule and the collector's walk follow it.
+SWITCHING_LANES = 32
 LANE_PRODUCT_BITS = 17
-PARTIAL_BITS = 13
 
 
 def _flips(a, b, bits):
@@ -473,21 +473,18 @@ def register_switching(sets, batch=1):
     delay = delay.reshape(groups, cycles, LAGS - 1)
     flips["delay lines"] = _cyclic_flips(delay, 16, axis=1) + (LAGS - 1) * _cyclic_flips(prefetched, 16)
 
-    # lanes: lane m of a group takes lag 8 * half + m, and X_j is split into nibbles
+    # lanes: lane m of a group takes lag 8 * half + m, and the product is one register stage
     lag = 8 * halves[:, :, None] + np.arange(8)[None, None, :]
     sample_i = samples[stream][:, first][..., None, :]
     sample_j = samples[stream[:, None, None, None] - lag[None], second[None, :, :, None]]
     i_re, i_im = sample_i[..., 0], sample_i[..., 1]
     j_re, j_im = sample_j[..., 0], sample_j[..., 1]
-    partials = [i_re * (j_re & 15) + i_im * (j_im & 15), i_re * (j_re >> 4) + i_im * (j_im >> 4),
-                i_im * (j_re & 15) - i_re * (j_im & 15), i_im * (j_re >> 4) - i_re * (j_im >> 4)]
+    product_re = i_re * j_re + i_im * j_im
+    product_im = i_im * j_re - i_re * j_im
 
     def by_lane(values):
         return values.transpose(2, 3, 1, 0).reshape(SWITCHING_LANES, cycles)
 
-    flips["lane partial products"] = sum(_cyclic_flips(by_lane(x), PARTIAL_BITS) for x in partials)
-    product_re = (partials[1] << 4) + partials[0]
-    product_im = (partials[3] << 4) + partials[2]
     flips["lane products"] = (_cyclic_flips(by_lane(product_re), LANE_PRODUCT_BITS)
                               + _cyclic_flips(by_lane(product_im), LANE_PRODUCT_BITS))
     accumulator_re = np.cumsum(product_re, axis=0)
@@ -495,25 +492,40 @@ def register_switching(sets, batch=1):
     flips["lane accumulators"] = (_cyclic_flips(by_lane(accumulator_re), LANE_SUM_BITS)
                                   + _cyclic_flips(by_lane(accumulator_im), LANE_SUM_BITS))
 
-    # lane outputs, collector and store in visibility order v = 16 b + lag
+    # lane outputs, held from one slot to the next
     sum_re = accumulator_re[-1]
     sum_im = accumulator_im[-1]
     flips["lane outputs"] = (_cyclic_flips(sum_re, LANE_SUM_BITS, axis=0)
                              + _cyclic_flips(sum_im, LANE_SUM_BITS, axis=0))
-    order_re = sum_re.reshape(-1)
-    order_im = sum_im.reshape(-1)
-    flips["collector"] = _cyclic_flips(order_re, LANE_SUM_BITS) + _cyclic_flips(order_im, LANE_SUM_BITS)
 
-    # The pipeline holds three copies of each sum, and the write data is the sign-extended
-    # sum, since the first batch of an integration writes without reading.
-    flips["store read-modify-write"] = (3 * flips["collector"] + _cyclic_flips(order_re, VIS_BITS)
-                                        + _cyclic_flips(order_im, VIS_BITS))
+    # collector: each slot's walk passes its lane sums in visibility order v = 16 b + lag, and
+    # the walk of slot s < 16 ends with the power of channel s as word 1920 + s, real part only
+    power = (samples[stream] ** 2).sum(axis=(0, 2))
+    walk_re = []
+    walk_im = []
+    for slot in range(slots):
+        walk_re.append(sum_re[slot].reshape(-1))
+        walk_im.append(sum_im[slot].reshape(-1))
+        if slot < CHANNELS:
+            walk_re.append(power[slot:slot + 1])
+            walk_im.append(np.zeros(1, dtype=np.int64))
+    walk_re = np.concatenate(walk_re)
+    walk_im = np.concatenate(walk_im)
+    flips["collector"] = _cyclic_flips(walk_re, LANE_SUM_BITS) + _cyclic_flips(walk_im, LANE_SUM_BITS)
 
-    # the drain reads macro v mod 8 and fills buffer entry v mod 4
+    # The pipeline holds three copies of each word, and the write data is the sign-extended
+    # word, since the first batch of an integration writes without reading.
+    flips["store read-modify-write"] = (3 * flips["collector"] + _cyclic_flips(walk_re, VIS_BITS)
+                                        + _cyclic_flips(walk_im, VIS_BITS))
+
+    # the drain reads all 1,936 words of the bank in index order, word d from macro d mod 8
+    # into buffer entry d mod 4
+    drain_re = np.concatenate([sum_re.reshape(-1), power])
+    drain_im = np.concatenate([sum_im.reshape(-1), np.zeros(CHANNELS, dtype=np.int64)])
     reads = 0
     for step in (8, 4):
         for start in range(step):
-            reads += (_cyclic_flips(order_re[start::step], VIS_BITS)
-                      + _cyclic_flips(order_im[start::step], VIS_BITS))
+            reads += (_cyclic_flips(drain_re[start::step], VIS_BITS)
+                      + _cyclic_flips(drain_im[start::step], VIS_BITS))
     flips["store read and drain"] = reads
     return {name: count / cycles for name, count in flips.items()}

@@ -115,3 +115,66 @@ What was not checked
 * The virus never reads in its read-modify-writes, because its integrations are one batch long.
 * The static IR run takes its virus activity from cycles 40,000 to 43,000, which lie after the drain and
   the tracker update of batch 3, so it sees neither.
+
+Release 2.0 at 32 lanes
+-----------------------
+
+Release 2.0 runs 32 lanes in four groups, so a batch takes 60 slots and 5,760 cycles instead of 11,520. Three
+changes to the RTL moved the register classes. The lane product is now a single register stage, so the class
+of partial products is gone. The tracker was rewritten, and its class now holds 1,363 bits. The channel powers
+left ingress, and the collector's walk of each slot s < 16 now ends with the power of channel s, which the
+store writes as word 1920 + s. The collector, the write data and the drain therefore carry 16 power words a
+batch, and the drain reads 1,936 words.
+
+``register_switching`` follows these changes. It schedules 32 lanes, forms the product in one step and adds
+the power words to the collector's walk and to the drain. Its lane count must equal ``LANES`` in
+``rtl/xcorr_pkg.sv``, and ``model/cases.py`` stops when the two differ. On the 1.0 virus it gives the
+testbench's counts to the second decimal in all nine classes that it follows. For random data the store
+reads differ by up to 2.4%, for the reason given above.
+
+The 1.0 virus fails at 32 lanes, because its lane outputs switch 7.06 bits a cycle against 8.38 for random
+data. A group now takes every fourth job instead of every second, so a lane's output register steps through
+every other baseline, and the order that the 16-lane search had tuned is gone. This run also shows that the
+check still fails on a weaker virus.
+
+We ran the search again at 32 lanes with the same score and 2,500 steps, which take about two minutes
+(131 s). Seeds 1, 2 and 3 reached smallest ratios of 1.024, 1.024 and 1.023 in the model, all limited by the
+lane products, and all three pass every class in the testbench. We kept seed 2, since its collector and store
+classes are ahead by 11% to 21% where the other two are ahead by 5% to 10%. ``python3 model/cases.py`` then
+changed only ``tests/cases/virus``.
+
+Batch n starts at cycle 1,056 + 5,760 n in the virus, random and workload runs, which we read from the
+sequencer in the testbench. Each window is one batch time. It opens 16 cycles before batch 3 in the virus and
+random runs (cycles 18,320 to 24,080) and before batch 6 in the workload (cycles 35,600 to 41,360). In the
+virus window the drain of batch 2 starts at cycle 18,382 and the tracker update ends at 20,294. The workload's
+calibration drain starts at 35,663 and its update ends at 37,575. The sign-off power window is the virus
+window, 122,139 ns to 160,541 ns at 6.667 ns.
+
+=======================  ====  =========  =========  ======  ========
+Class                    Bits  1.0 virus  2.0 virus  Random  Workload
+=======================  ====  =========  =========  ======  ========
+ring read words           512     153.75     153.08  149.09    148.61
+crossbar                  384     143.40     143.24  139.01    138.52
+delay lines              1920     575.23     587.81  559.29    555.30
+lane products            1088     555.16     555.17  542.39    542.30
+lane accumulators        1600     631.97     624.47  510.22    510.41
+lane outputs             1600       7.06       9.14    8.38      8.33
+collector                  50      10.00      10.06    8.38      8.45
+store read-modify-write   214      43.58      43.86   35.87     36.18
+store read and drain     1280      22.52      24.05   21.24     21.76
+correction               1092     171.34     170.68  137.35     99.16
+tracker                  1363      15.30      15.41   15.22     13.21
+=======================  ====  =========  =========  ======  ========
+
+The 2.0 virus leads in every class, and ``make activity-classes`` ends with ``ACTIVITY CLASSES PASS``. Its
+margins over the larger reference are 2.4% to 5.1% in the inputs, the delay lines and the lane products, 9% to
+24% behind the products and in the correction, and 1.2% in the tracker. The testbench passes 15 of 15 with
+the regenerated cases.
+
+Not checked at 32 lanes:
+
+* The tracker and the correction are outside the model, so the search cannot aim at them. The tracker leads
+  random data by only 0.19 bits a cycle, and with seed 3 by 0.02.
+* No power or IR run has been made at 32 lanes, so the sign-off power window has been checked only for the
+  drain and the tracker update that it holds.
+* The collector's squarer and power sums and the crossbar's power pick are in no class.

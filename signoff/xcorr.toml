@@ -91,12 +91,12 @@ names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_ara
 reason = "every register is a whole 32-bit word, so the byte offset within a word is ignored (interface specification, AXI4-Lite behaviour)"
 
 # Virus power
-# One batch time of the virus run's steady state (batch 3, cycles 35,600 to 47,120 at 6.667 ns). It holds
+# One batch time of the virus run's steady state (batch 3, cycles 18,320 to 24,080 at 6.667 ns). It holds
 # the drain of a calibration integration and the tracker update after it, as the specification's virus asks,
 # and leaves out the reset and programming at the start of the run.
 [power]
-from_ns = 237345
-to_ns = 314149
+from_ns = 122139
+to_ns = 160541
 
 # Decks
 # Over 10,000 cells a release runs the kit's main DRC rules without the extra ones, and so do we: the extra

@@ -299,6 +299,13 @@ delay-line taps over the group. A second stage would cost 52 flip-flops a lane.
 Channel ``i`` is the same in all eight lanes of a group, and synthesis recodes
 it into radix-4 digits once for the group rather than once per lane.
 
+Every word and tag from the crossbar is registered once more at the group's
+input, beside its lanes. Without that stage the first layouts at 32 lanes
+timed the long wire from the crossbar, channel ``i``'s fan-out to eight
+multipliers and the multiply in one cycle, and missed by up to 0.23 ns when
+the crossbar's registers drew a late clock. The stage costs 54 flip-flops a
+group.
+
 Prefetch and shadow delay line
 ------------------------------
 
@@ -335,9 +342,9 @@ Lane hand-off and the visibility store
 
 At the end of each slot every lane hands its two sums to a per-lane output
 register and starts its next job at once. The sums are in the output registers
-nine cycles after the sequencer marks the slot's end (four until the ring word
-is captured, two through the crossbar, and one each for the product, the
-accumulator and the output register). They stay there for 96 cycles, until the
+ten cycles after the sequencer marks the slot's end (four until the ring word
+is captured, two through the crossbar, and one each for the group's input
+stage, the product, the accumulator and the output register). They stay there for 96 cycles, until the
 next slot's take, and the collector's walk must fall inside that window. Each
 hand-off is tagged with its slot, its bank, whether it is the integration's
 first batch and whether the batch is kept. The collector passes the ``LANES``

@@ -183,7 +183,7 @@ proc least_lead {} {
 
 # Root delay of the flip-flops' tree
 set root_delays 0
-while {[least_lead] < $macro_clock_lead && $root_delays < 8} {
+while {[least_lead] < $macro_clock_lead && $root_delays < 12} {
   insert_buffer -load_pins $tree_roots -buffer_cell $clock_buffer -location [lmap value $port_point {expr {$value / $dbu}}] \
     -buffer_name clock_root_delay -net_name clock_root_delay
   incr root_delays

@@ -244,8 +244,9 @@ foreach inst [concat $ring $store] {
   set x2 [expr {[$box xMax] / double($dbu)}]
   set y2 [expr {[$box yMax] / double($dbu)}]
   set h $macro_halo
+  set east_halo [expr {$inst in $ring ? $ring_face_halo : $h}]
   halo [expr {$x1 - $h}] $y1 $x1 $y2
-  halo $x2 $y1 [expr {$x2 + $h}] $y2
+  halo $x2 $y1 [expr {$x2 + $east_halo}] $y2
   if {[$inst getOrient] eq "R0"} {
     halo [expr {$x1 - $h}] $y2 [expr {$x2 + $h}] [expr {$y2 + $h}]
   } else {

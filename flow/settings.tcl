@@ -9,6 +9,9 @@ set frozen_die_height 2116.80
 set core_margin_x 20.16
 set core_margin_y 22.68
 set macro_halo 20.0
+# The ring column's east face carries the read words of all eight ring macros up and down to the crossbar at
+# mid-height, so its halo is wider.
+set ring_face_halo 40.0
 # Space between the backs of two macro pairs, which their halos cover.
 set back_gap 5.0
 # Logic channel between the pin edges of a face-to-face pair. A store channel carries about 320 nets of its
@@ -72,8 +75,9 @@ set clock_max_slew 0.17
 set clock_pin_slew 0.18
 set clock_buffer sg13g2_buf_8
 # The macros' clock pins run ahead of the flip-flops that feed and capture them, which covers the macros'
-# input hold at the slow corner.
-set macro_clock_lead 0.75
+# input hold at the slow corner. The tree aims above the least lead, because routing and repair took up to
+# 0.17 ns of it at 32 lanes.
+set macro_clock_lead 0.85
 set macro_clock_lead_min 0.6
 # lite_clk follows the insertion delay of clk within this much.
 set lite_clock_match 0.2
@@ -90,9 +94,11 @@ set hold_margin 0.05
 set routed_setup_margin 0.05
 
 # Global routing capacity cuts
-# The routed die uses about a fifth of its tracks, so the cuts are small. Metal2 and Metal3, where the cells'
-# pins are reached, keep one. Metal3 kept a tenth until the store channels' mouths ran a track short.
-set layer_adjustments {Metal2 0.05 Metal3 0.05 Metal4 0.0 Metal5 0.0}
+# The routed die uses about a fifth of its tracks, and the detailed router has routed every die so far without
+# a violation. At 32 lanes a few gcells at the ring column's face and the store channels' mouths ran a track
+# over the cut capacity of Metal2 and Metal3 while tracks were free there, so the global router now counts
+# every track.
+set layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 
 # Fill
 # Decap cells break the kit's Metal1 rule, so the rows are filled with plain fill cells.

@@ -82,7 +82,7 @@ module batch_sequencer
 
   // Cycles from a read decision to the ring word (read register, ring request
   // register, macro, wrapper capture), and on to the lane output registers
-  // (crossbar pick and delivery, lane stages 1 and 2, accumulate, take).
+  // (crossbar pick and delivery, the group's input stage, product, accumulate, take).
   localparam int WORD_DELAY = 4;
   localparam int HAND_DELAY = WORD_DELAY + 6;
 

@@ -35,6 +35,19 @@ module lane_group
 
   localparam int TAPS = LAGS;
 
+  // input stage
+  // The crossbar's words are registered again beside the lanes, so that the long wires from the crossbar and
+  // the fan-out of channel i to eight multipliers fall in different cycles.
+  logic [CHANNEL_W-1:0] local_i;
+  logic [CHANNEL_W-1:0] local_j;
+  logic [CHANNEL_W-1:0] local_prefetch_j;
+  logic                 local_valid;
+  logic                 local_first;
+  logic                 local_last;
+  logic                 local_swap;
+  logic                 local_half;
+  logic                 local_prefetch_valid;
+
   // tag pipeline beside the lane stages
   logic product_valid;
   logic product_first;
@@ -45,7 +58,8 @@ module lane_group
   logic gate_enable;
   logic group_clk;
 
-  assign gate_enable = stream_valid | stream_swap | prefetch_valid | product_valid | take;
+  assign gate_enable = stream_valid | stream_swap | prefetch_valid | local_valid | local_swap | local_prefetch_valid
+                       | product_valid | take;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -56,14 +70,37 @@ module lane_group
 
   always_ff @(posedge group_clk or negedge rst_n) begin
     if (!rst_n) begin
+      local_valid <= 1'b0;
+      local_first <= 1'b0;
+      local_last <= 1'b0;
+      local_swap <= 1'b0;
+      local_prefetch_valid <= 1'b0;
+    end else begin
+      local_valid <= stream_valid;
+      local_first <= stream_first;
+      local_last <= stream_last;
+      local_swap <= stream_swap;
+      local_prefetch_valid <= prefetch_valid;
+    end
+  end
+
+  always_ff @(posedge group_clk) begin
+    local_i <= stream_i;
+    local_j <= stream_j;
+    local_half <= stream_half;
+    local_prefetch_j <= prefetch_j;
+  end
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
+    if (!rst_n) begin
       product_valid <= 1'b0;
       product_first <= 1'b0;
       product_last <= 1'b0;
       take <= 1'b0;
     end else begin
-      product_valid <= stream_valid;
-      product_first <= stream_first;
-      product_last <= stream_last;
+      product_valid <= local_valid;
+      product_first <= local_first;
+      product_last <= local_last;
       take <= product_valid & product_last;
     end
   end
@@ -72,8 +109,8 @@ module lane_group
   logic [TAPS-2:0][CHANNEL_W-1:0] shadow;
 
   always_ff @(posedge group_clk) begin
-    if (prefetch_valid) begin
-      shadow <= {shadow[TAPS-3:0], prefetch_j};
+    if (local_prefetch_valid) begin
+      shadow <= {shadow[TAPS-3:0], local_prefetch_j};
     end
   end
 
@@ -84,26 +121,26 @@ module lane_group
   logic [TAPS-1:1][CHANNEL_W-1:0] delay;
 
   always_ff @(posedge group_clk) begin
-    if (stream_swap) begin
+    if (local_swap) begin
       delay <= shadow;
     end else begin
-      delay <= {delay[TAPS-2:1], stream_j};
+      delay <= {delay[TAPS-2:1], local_j};
     end
   end
 
   // lanes
   logic [TAPS-1:0][CHANNEL_W-1:0] taps;
 
-  assign taps = {delay, stream_j};
+  assign taps = {delay, local_j};
 
   for (genvar m = 0; m < LAGS_PER_GROUP; m++) begin : g_lane
     logic [CHANNEL_W-1:0] delayed_j;
 
-    assign delayed_j = stream_half ? taps[m + LAGS_PER_GROUP] : taps[m];
+    assign delayed_j = local_half ? taps[m + LAGS_PER_GROUP] : taps[m];
 
     cmac_lane u_lane (
       .clk        (group_clk),
-      .sample_i   (stream_i),
+      .sample_i   (local_i),
       .sample_j   (delayed_j),
       .accumulate (product_valid),
       .load       (product_first),
@@ -114,9 +151,9 @@ module lane_group
   end
 
   // the shadow must be complete before the swap
-  swap_apart_from_prefetch: assert property (@(posedge clk) disable iff (!rst_n) stream_swap |-> !prefetch_valid);
+  swap_apart_from_prefetch: assert property (@(posedge clk) disable iff (!rst_n) local_swap |-> !local_prefetch_valid);
 
   // runs start after a swap
-  run_after_swap: assert property (@(posedge clk) disable iff (!rst_n) $rose(stream_valid) |-> $past(stream_swap));
+  run_after_swap: assert property (@(posedge clk) disable iff (!rst_n) $rose(local_valid) |-> $past(local_swap));
 
 endmodule

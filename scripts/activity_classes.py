@@ -15,7 +15,9 @@ TRACKER = "u_fringe_tracker."
 CLASSES = [
     ("ring read words", ["u_ring_buffer.g_macro[*].u_sram.a_dout", "u_ring_buffer.g_macro[*].u_sram.b_dout"]),
     ("crossbar", ["u_crossbar.pick_i", "u_crossbar.pick_j", "u_crossbar.pick_prefetch",
-                  "u_crossbar.group_i", "u_crossbar.group_j", "u_crossbar.group_prefetch"]),
+                  "u_crossbar.group_i", "u_crossbar.group_j", "u_crossbar.group_prefetch",
+                  "g_group[*].u_lane_group.local_i", "g_group[*].u_lane_group.local_j",
+                  "g_group[*].u_lane_group.local_prefetch_j"]),
     ("delay lines", ["g_group[*].u_lane_group.delay", "g_group[*].u_lane_group.shadow"]),
     ("lane products", [LANE + "product_re", LANE + "product_im"]),
     ("lane accumulators", [LANE + "acc_re", LANE + "acc_im"]),

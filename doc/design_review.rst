@@ -124,49 +124,49 @@ Bench runs are named by their plusargs, flow runs by their record in ``runs/``.
      - serious
      - The copy stays, and its 512 flip-flops are not counted as savings.
      - ``+test=lite_reset``, which resets the ``lite_clk`` domain between words 200 and 400 of a drain and checks the frames after it.
-     - open until the 2.0 RTL passes
+     - passes on the 2.0 RTL and netlists (sign-off run S1)
    * - DR-14
      - One ``DOUT`` register a store bank leaves memory BIST without its compare. The March reads all 16 store macros in one cycle, so one register a bank would need an XOR tree and an 8:1 select in the 1.25 ns after ``DOUT``, or a March of about 41,000 cycles against the 5,376 to 5,408 that the testbench accepts.
      - serious
      - Every macro keeps its ``DOUT`` register.
      - ``+test=bist`` and ``make bist-check`` on the final netlist, with and without an injected fault.
-     - open until the 2.0 netlist
+     - passes: ``make bist-check`` on the L32-2 netlist, 5,387 cycles, both faults caught
    * - DR-15
      - The 32-lane budget did not close. The die is whole rows and sites, so 7 mm2 holds 1.928 mm2 of cells, not 1.935, and what is left after DR-13 and DR-14 gives 0.10 to 0.2 mm2 where 32 lanes need 0.5.
      - serious
      - Release 2.0 aims at 24 lanes with a budget of 1.90 mm2, a margin of 1.5%.
      - Synthesis at 24 lanes with the area by unit before and after each change (``runs/lanes24_baseline.rst`` and the records after it).
-     - open
+     - done: 1.800 mm2 with scan at 32 lanes, 1.545 mm2 at 24 (``runs/area_recovery.rst``)
    * - DR-16
      - With the 2.0 budgets, the 1.0 rule (cell count nearest 105,000 within 7 mm2) picks 24 lanes over 32, and after recovery it could fall back to 16.
      - serious
      - ``LANES`` is the largest value within 7 mm2 and under 150,000 synthesized cells, and at least 24 (specification, Release 2.0).
      - Synthesis at 24 and 32 lanes with the outline of each.
-     - open
+     - done: ``LANES`` = 32, 40 lanes give 7.136 mm2 (``runs/area_recovery.rst``)
    * - DR-17
      - The tracker's pair sums cannot be summed one at a time. In drain order the lag-0 words of pairs (0,1), (0,2) and (0,3) interleave in runs of four, from word 49 to 849.
      - minor
      - Three open sums, reused for pairs 3 to 5.
      - ``+test=tracker`` with unequal site drifts.
-     - open until the 2.0 RTL passes
+     - passes on the 2.0 RTL and netlists (run S1)
    * - DR-18
      - The hold at an overrun is absorbed only once. With the source at the processing rate the backlog of a hold is never made up, so two holds of 1,500 cycles at 32 lanes use all 49 spare sets and ``s_axis_tready`` then falls at every batch end.
      - minor
      - The specification states the hold that the spare sets absorb (3,920 cycles in all at 24 lanes) and the ready cycles that the east side must give in each drain window (Integrations).
      - ``+test=overrun``.
-     - specification done; test open
+     - specification done; ``+test=overrun`` passes, but no test compares the ``s_axis_tready`` record with the allowance (open)
    * - DR-19
      - The IR contingency named TopMetal1, which already covers 65% of its layer against a 70% density limit.
      - minor
      - No grid change is planned at the estimated 200 mW. Any further strapping goes on TopMetal2 over the lane array, kept to TM2.bR.
      - Sign-off IR on the virus, and the project's 1.25 times virus and sustained figures on the 2.0 layout.
-     - open until the 2.0 layout
+     - sign-off 0.543% at 217.0 mW (run S1), under 1.6%; no grid change
    * - R3-1
      - Removing synthesis's buffer trees before the die is sized changes what the starting utilization counts, not the layout. Counted as recovery, it hides that the three RTL items alone (0.21 mm2 planned) leave 1.914 mm2.
      - major
      - The specification defines the starting utilization on the netlist that placement starts from, the scan stage removes the trees explicitly, and placement reports what it adds back beside the 1.0 figure. The RTL items are measured on their own.
      - The floorplan's utilization report and ``make check-floorplan`` on the 2.0 layout, and the area records.
-     - specification done; layout open
+     - done: 62.1% at the floorplan, placement adds 0.140 mm2 (``runs/layout_32.rst``)
    * - R3-2
      - The tracker's ranges assumed unit beacon phasors, but ``BEACON`` takes any Q2.14 value. With every phasor at 0x80008000 the expected phasor is 2^17, and a 100-batch full-scale calibration integration gives a pair sum of 40,265,318,400, over 2^35. Trimmed to 36 bits, the pair angle would come out as -32768 instead of 0.
      - major
@@ -178,7 +178,7 @@ Bench runs are named by their plusargs, flow runs by their record in ``runs/``.
      - minor
      - Sum ``p`` serves pair ``p + 3``, and pairs 0 to 2 are vectored during the drain (at least 192 words of slack at full rate).
      - ``+test=tracker``.
-     - open until the 2.0 RTL passes
+     - passes on the 2.0 RTL and netlists (run S1)
    * - R3-4
      - The east duty was stated as an average. Ready for the first 4,000 cycles of every second batch period averages 26% and still leaves a drain with no ready cycle.
      - minor
@@ -196,19 +196,19 @@ Bench runs are named by their plusargs, flow runs by their record in ``runs/``.
      - minor
      - Each section states the 2.0 design once.
      - Reading of the specification at the 2.0 freeze.
-     - open
+     - done in the specification of the 2.0 freeze
    * - R3-7
      - The plan's split of the 2.0 budget (lanes 0.88, rest 1.02 mm2) disagrees with the measured baseline (0.829 and 1.295), so the listed items could not reach it.
      - minor
      - Budgets by unit are taken from the measured baseline.
      - ``runs/lanes24_baseline.rst`` and the records after it.
-     - open
+     - done: ``runs/area_recovery.rst``
    * - R3-8
      - The interface specification says ``s_axis_tready`` falls for single cycles during the prefetch, but the prefetch holds port A for 15 cycles and the skid buffer holds two beats, so a back-to-back source sees about 13 cycles low a slot.
      - minor
      - The interface specification states the actual bound.
      - Specification.
-     - open
+     - done
 
 Mutant survivors
 ----------------
@@ -217,6 +217,14 @@ The sign-off mutant check judges the top-level testbench, which drives only the 
 survived it got a better test. Where no port-level test can see the change, the project's own RTL checks
 look inside (``make gate-check``, ``make bist-rtl``), and each was seen to fail on a copy of the RTL with
 that mutant applied by hand. The RTL and the draw were not changed.
+
+On the release 2.0 RTL (sign-off run S1) four mutants survive: 29 of 30 drawn over all modules and 17 of
+20 in control logic are caught. They are the ingress ``dropping_next | (beat_next != 0)`` term, bit 10 of
+``FRAMES``, the BIST compare enable and the tracker's clock-gate enable, all in the table below. The
+sign-off configuration plants the last two as source faults (``bist_compare_never_enabled``,
+``tracker_gate_held_open``) and checks that the project's checks catch them. The rows for the lane group's
+clock-gate test enable, the ingress ring-bound term and the tracker's ``TRACK_START`` label and March
+element length come from release 1.0's draw.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +243,16 @@ that mutant applied by hand. The RTL and the draw were not changed.
      - The tracker's clock then always runs. While the tracker is idle no register behind the gate changes,
        so only power changes.
      - ``make gate-check``: the tracker's gated clock must stop while the core is alive and the tracker is
-       idle. Fails with the mutant (1,000 of 1,000 edges).
+       idle. Fails with the mutant (1,000 of 1,000 edges), also on the rebuilt tracker of release 2.0
+       (fault ``tracker_gate_held_open``).
+   * - ``dropping_next | (beat_next != 0)`` stuck at 0 in ``s_axis_tready``'s next value (ingress, release
+       2.0)
+     - Equivalent. The term lets ``s_axis_tready`` ignore the ring bound in mid-set and while dropping.
+       ``ahead`` rises only at the last beat of a good set and otherwise falls, and beat 0 of a set was taken
+       only with ``ahead < 241``, so the bound holds in mid-set. Dropping starts at reset (``ahead`` at -15)
+       or at beat 8 of a long set, whose beat 0 was taken under the bound, and no good set ends while
+       dropping, so the bound holds there too.
+     - None can: no input reaches a state in which the term decides.
    * - Ring-bound term of ``s_axis_tready`` stuck at 0 (ingress)
      - Unreachable: ``ahead`` rises only at the last beat of a good set, and beat 0 is taken only while
        ``ahead < 241``, so the bound already holds whenever the term is 1.

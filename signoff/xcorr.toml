@@ -112,3 +112,11 @@ name = "bist_compare_never_enabled"
 patch = "tests/faults/bist_compare_off.patch"
 command = "make bist-rtl"
 says = "the fault was not detected"
+
+# A tracker clock that runs while the tracker is idle changes only power, which no port shows. The project's
+# clock-gate check must catch it.
+[[fault]]
+name = "tracker_gate_held_open"
+patch = "tests/faults/tracker_gate_open.patch"
+command = "make gate-check"
+says = "must stop"

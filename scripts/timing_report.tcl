@@ -19,13 +19,18 @@ foreach name [dict get $corner_libs $corner] {
   }
 }
 read_db $::env(TIMING_DB)
-set ::clock_tree_built 1
-read_sdc constraints/xcorr_$mode.sdc
-set_propagated_clock [all_clocks]
+
+# Parasitics before the constraints
+# The port budgets count from the register clock pin nearest the mean clock arrival, which the SDC picks when
+# it is read. Read before the SPEF, it picked by wires without parasitics, here a pin 0.12 ns later than the
+# one that sign-off picks.
 if {![file exists $::env(TIMING_SPEF)]} {
   error "timing: no parasitics at $::env(TIMING_SPEF)"
 }
 read_spef $::env(TIMING_SPEF)
+set ::clock_tree_built 1
+read_sdc constraints/xcorr_$mode.sdc
+set_propagated_clock [all_clocks]
 
 # Worst path of each kind
 foreach {kind delay} {setup max hold min} {

@@ -112,3 +112,32 @@ against the sign-off report of the same run::
 
 ``bist`` reads as ``func`` again. Every setup and hold figure of sign-off is at zero or better, the least
 being +0.106 ns setup in ``shift`` at the slow corner and +0.061 ns hold at the fast corner.
+
+Release 2.0 layout
+------------------
+
+On the first 2.0 layout (L32-2) ``make timing`` against sign-off run S1 differed by up to 0.093 ns, and the
+flow read -0.039 ns of hold at the fast corner where sign-off read +0.026 ns. The worst paths of both
+sides were port paths (``s_axis_tvalid`` into ingress's set counter, ``s_axis_tdata`` into the skid buffer).
+Port budgets count from the register clock pin nearest the mean clock arrival, which the SDC picks when
+it is read. The timing script read the SDC before the SPEF, so it picked by wires without parasitics: ring
+macro 5's capture flip-flop, whose arrival (midway between early and late, 3.517 ns at the slow corner) is
+0.12 ns later than that of the pin that sign-off picked (store macro 14's capture flip-flop, 3.394 ns in the
+flow's own SPEF, 3.393 ns by sign-off). The clock arrivals themselves agreed. The script now reads the
+parasitics first::
+
+    mode   corner   kind   flow ns sign-off ns difference
+    func   slow     setup    0.135       0.135     -0.000
+    func   typical  setup    0.959       0.957     +0.002
+    func   fast     setup    1.336       1.334     +0.002
+    func   slow     hold     0.146       0.144     +0.002
+    func   typical  hold     0.072       0.074     -0.002
+    func   fast     hold     0.023       0.026     -0.003
+    shift  slow     setup    0.602       0.603     -0.001
+    shift  fast     hold     0.023       0.026     -0.003
+    largest difference from sign-off -0.003 ns
+
+The layout's own stages read the SDC the same way, before the parasitics that they extract, so the ECO's
+report times the port paths against the later pin: 0.006 ns of setup on ``s_axis_tvalid`` where sign-off
+reads 0.135 ns or more, and port hold about 0.07 ns better than sign-off's. The layout was not changed for
+this, because sign-off passes it with +0.026 ns of hold on that path. It stays open.

@@ -60,3 +60,4 @@ A40,8bf59cb RTL with LANES 40 (scratch copy); outline 7.136 mm2 over the bound,s
 T32,fe0f9e4 RTL with LANES 32 (scratch copy); first layout at 32 lanes; 3 gcells over at global route,ECO on routed layout,0.068,0.000,0.042,3,0,not recorded
 L32-1,21a36e2 plus ring face halo 30 um and no capacity cuts (scratch); first routed layout at 32 lanes,ECO on routed layout,-0.802 (-0.230 clk),-59.292,0.046,0,0,not recorded
 L32-2,0d8cf5a; lane group input stage,ECO on routed layout,0.006,0.000,0.039,0,0,2016060
+S1,0d8cf5a layout (L32-2) snapshot; whole sign-off run,whole sign-off,0.135 (func) 0.603 (shift),0.000,0.026,0,0,2016060

@@ -160,7 +160,7 @@ Bench runs are named by their plusargs, flow runs by their record in ``runs/``.
      - minor
      - No grid change is planned at the estimated 200 mW. Any further strapping goes on TopMetal2 over the lane array, kept to TM2.bR.
      - Sign-off IR on the virus, and the project's 1.25 times virus and sustained figures on the 2.0 layout.
-     - sign-off 0.543% at 217.0 mW (run S1), under 1.6%; no grid change
+     - passes: sign-off 0.543% at 217.0 mW (run S1), under 1.6%; the project's script 1.117% at 1.25 times that and 1.936% under the sustained workload (465 mW by its own estimate), under 2%; no grid change
    * - R3-1
      - Removing synthesis's buffer trees before the die is sized changes what the starting utilization counts, not the layout. Counted as recovery, it hides that the three RTL items alone (0.21 mm2 planned) leave 1.914 mm2.
      - major

@@ -2,24 +2,27 @@
 Mezereon-XCORR integration notes
 ================================
 
-Mezereon-XCORR is one flat hard block of 3197.76 x 2131.92 um in IHP SG13G2.
-Its signals route on Metal1 to Metal5, and its power grid uses Metal5 over the
-SRAM macros, TopMetal1 and TopMetal2. The chip sees two clocks, two resets, the
-two streams and the register interface of the interface specification, a few
-test ports, and ten supply taps on TopMetal2.
+Mezereon-XCORR is one flat hard block of 3175.20 x 2116.80 um (6.721 mm2) in
+IHP SG13G2. Its signals route on Metal1 to Metal5, and its power grid uses
+Metal5 over the SRAM macros, TopMetal1 and TopMetal2. The chip sees two
+clocks, two resets, the two streams and the register interface of the
+interface specification, a few test ports, and ten supply taps on TopMetal2.
 
-The figures below are those of release 1.0 (run F1, commit 8e224a9). The
-timing figures come from its routed layout with the parasitics of the views,
-which are extracted once and scaled by corner as sign-off scales them.
+The figures below come from the release 2.0 layout of commit 0d8cf5a. The
+slacks, power and IR drop are those of its sign-off run S1. The clock figures
+come from ``make clocks`` on the same layout, and the port figures from its
+views, both with the parasitics of the views, which are extracted once and
+scaled by corner as sign-off scales them.
 
 Outline and pins
 ================
 
 The origin is the lower-left corner of the die, and the abstract has the same
 outline. Signal pins sit on the block edge, each a 0.2 x 0.72 um shape on
-Metal2 (south edge) or Metal3 (west and east edges), at a pitch of 2.4 um on
-the south edge and 2.52 um on the others. The LEF has every exact place. The
-ranges below are the pin centres.
+Metal2 (south edge) or Metal3 (west and east edges). They are 2.4 um apart on
+the south edge. On the others they lie on the 0.42 um track grid, 2.1 or
+2.52 um apart. The LEF has every exact place. The ranges below are the pin
+centres.
 
 .. list-table::
    :header-rows: 1
@@ -32,24 +35,24 @@ ranges below are the pin centres.
    * - West
      - ``s_axis_tdata[31:0]``, ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``
      - Metal3
-     - y = 815.64 to 897.54
+     - y = 808.08 to 889.98
    * - East
      - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``
      - Metal3
-     - y = 986.58 to 1145.34
+     - y = 979.02 to 1137.78
    * - South
      - AXI4-Lite (``s_axil_*``), ``tc_integ``, ``tc_cal``, ``irq``
      - Metal2
-     - x = 270.24 to 529.44
+     - x = 267.36 to 526.56
    * - South
      - ``clk``, ``lite_clk``, ``lite_rst_n``, ``rst_n``
      - Metal2
-     - x = 1595.52 to 1602.72
+     - x = 1584.00 to 1591.20
    * - South
      - ``bist_done``, ``bist_fail``, ``bist_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``,
        ``test_mode``
      - Metal2
-     - x = 1620.00 to 1706.40
+     - x = 1608.96 to 1695.36
    * - North
      - none (supply taps only)
      -
@@ -66,8 +69,8 @@ the chip's TopMetal2 feed must meet it. Every ``VSS`` tap lies 60 um east of a
 =======  ===========================  ==================
 Rail     North edge, centre x (um)    South edge, centre x (um)
 =======  ===========================  ==================
-``VDD``  532.96, 1598.88, 2664.80     1065.92, 2131.84
-``VSS``  592.96, 1658.88, 2724.80     1125.92, 2191.84
+``VDD``  529.20, 1587.60, 2646.00     1058.40, 2116.80
+``VSS``  589.20, 1647.60, 2706.00     1118.40, 2176.80
 =======  ===========================  ==================
 
 These ten points are the sources of every IR analysis of the block, so the chip
@@ -86,6 +89,30 @@ the 16 um gaps between the TopMetal2 straps must also keep 5 um from each strap
 (rule TM2.bR), which leaves room for two wires a gap at most. A chip net that
 must cross the block therefore goes round it.
 
+Streams
+=======
+
+At 32 lanes the block takes one sample set, eight beats of the west stream,
+every 60 ``clk`` cycles. At 150 MHz that is 2.5 MS/s, the channelizer's full
+rate. Each integration leaves on the east stream as one frame of 1,937 words,
+sent as fast as ``m_axis_tready`` allows.
+
+The imaging engine must take each frame before its bank is needed again. The
+specification (section Integrations) asks for at least 1,937 ready cycles
+between the start of a drain and the first batch that reuses its bank. After
+a calibration drain the tracker's update, about 200 cycles, comes out of that
+interval. With one-batch integrations at 32 lanes the interval is about
+5,760 - 100 cycles, so ``m_axis_tready`` must be high for at least 34% of it.
+An average over a longer run is not enough, because a drain that meets a long
+stretch of low ready still holds the batch after it.
+
+A late drain makes processing hold at the boundary, and ``OVERRUNS`` counts
+the hold once. With the source at exactly 60 cycles a set, the ring's 49 spare
+sets absorb the holds of a run until they add up to 49 set times (2,940
+cycles). Past that, ``s_axis_tready`` falls before every batch end. A source
+slower than the processing rate makes the backlog up, and an east side that
+meets the duty above causes no holds.
+
 Clocks
 ======
 
@@ -98,14 +125,14 @@ to the insertion delay of the ``clk`` tree, so their registers stay aligned as
 well.
 
 Any skew between the two pins comes straight off the slack of the paths between
-the domains. On release 1.0 the least slacks of the register paths between them
-are 0.48 ns for setup from ``lite_clk`` to ``clk`` (slow corner), 0.20 ns for
-hold from ``clk`` to ``lite_clk`` and 0.22 ns for hold from ``lite_clk`` to
-``clk`` (both at the fast corner). So ``lite_clk`` may reach its pin at most
-0.20 ns after ``clk`` and at most 0.22 ns before it. The timer also reports
-0.11 ns of hold from the ``scan_in[15]`` pin to the scan data input of a
-``lite_clk`` flip-flop. That input is not selected while ``scan_en`` is low, so
-the path does not limit the skew in functional mode.
+the domains. In sign-off run S1 the least hold slacks of the register paths
+between them are 0.10 ns from ``clk`` to ``lite_clk`` and 0.23 ns from
+``lite_clk`` to ``clk``, both at the fast corner. Setup at the slow corner
+leaves 1.97 ns from ``clk`` to ``lite_clk`` and at least 0.30 ns from
+``lite_clk`` to ``clk``. The last is a bound, because the slack table keeps
+only the worst path of each endpoint, and at every ``clk`` flip-flop that
+``lite_clk`` reaches that path starts in ``clk``. So ``lite_clk`` may reach its
+pin at most 0.10 ns after ``clk`` and at most 0.23 ns before it.
 
 Insertion delay
 ---------------
@@ -113,24 +140,24 @@ Insertion delay
 The chip should balance its tree so that the block's registers see the clock
 edge when the chip's own registers at the other end of each port do, because
 every port budget counts from the mean clock arrival at the block's registers.
-The clock figures of release 1.0 (``make clocks``, functional mode) are:
+The clock figures of this layout (``make clocks``, functional mode) are:
 
 ========  ==========================  ==========================  ================
 Corner    ``clk`` mean (min to max)   ``lite_clk`` mean           Difference
 ========  ==========================  ==========================  ================
-slow      3.510 (3.160 to 3.910) ns   3.466 ns                    0.043 ns
-typical   2.227 (1.984 to 2.478) ns   2.177 ns                    0.050 ns
-fast      1.517 (1.345 to 1.697) ns   1.488 ns                    0.029 ns
+slow      3.564 (3.269 to 3.946) ns   3.497 ns                    0.067 ns
+typical   2.274 (2.060 to 2.554) ns   2.195 ns                    0.079 ns
+fast      1.551 (1.391 to 1.767) ns   1.489 ns                    0.062 ns
 ========  ==========================  ==========================  ================
 
 These arrivals are at the flip-flops, with the budgets' own driver
 (``sg13g2_buf_2``) on the clock pin and the constraints' 5% late derate. The
 timing models carry the same trees as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs against the slew at the pin, with no derate. At
-the slow corner and zero slew they read 1.82 and 3.45 ns for ``clk``. The
-minimum is at the SRAM clock pins, which are clocked 0.64 to 1.31 ns ahead of
-the flip-flops on release 1.0 (see the specification, section SRAM read and
-hold).
+the slow corner and zero slew they read 1.90 and 3.48 ns for ``clk``. The
+minimum is at the SRAM clock pins, which ``make clocks`` finds 0.79 to 1.31 ns
+ahead of their flip-flops at the slow corner (see the specification, section
+SRAM read and hold).
 
 Resets
 ======
@@ -163,14 +190,15 @@ Scan
 
 The design has full scan in 16 chains, from ``scan_in[k]`` to ``scan_out[k]``.
 Chain 15 holds the 694 flip-flops of the ``lite_clk`` domain, and chains 0 to
-14 hold 898 or 899 flip-flops each (``make scan-check``). Every clock gate
-opens while ``scan_en`` is high. A scan test runs as follows.
+14 hold 837 or 838 flip-flops each (the stitching report of this layout, which
+``make scan-capture`` traces again on its netlist). Every clock gate opens
+while ``scan_en`` is high. A scan test runs as follows.
 
 1. Set ``test_mode`` to 1. This bypasses the reset synchronizers, so the tester
    drives every flip-flop's reset from ``rst_n`` and ``lite_rst_n``. Hold both
    resets high (inactive) and ``bist_mode`` low for the whole test.
 2. Drive the 25 MHz test clock onto both ``clk`` and ``lite_clk``.
-3. With ``scan_en`` high, shift for at least 899 cycles to load every chain.
+3. With ``scan_en`` high, shift for at least 838 cycles to load every chain.
 4. Drop ``scan_en`` for the capture cycles, then raise it again and shift the
    result out while the next pattern shifts in.
 
@@ -233,17 +261,17 @@ The east budget is the tight one. The imaging engine sits across the die
 behind its own input mux, so it takes 65% of the period in each direction, and
 the block drives the east outputs straight from a register slice.
 
-The worst figures of the slow model at the pins (release 1.0, zero slew) are
+The worst figures of the slow model of this layout at the pins (zero slew) are
 listed below. Setup is relative to the clock pin's edge and includes the
 constraints' 5% derate, and clock-to-output has none.
 
 ===================================  =================  ======================
 Interface                            Setup, worst pin   Clock to output, worst
 ===================================  =================  ======================
-West samples                         -0.30 ns           4.36 ns
-East visibilities                    -1.52 ns           4.26 ns
-AXI4-Lite, strobes, ``irq``          0.67 ns            5.53 ns
-Scan and BIST ports                  -0.58 ns           5.72 ns
+West samples                         -0.07 ns           4.03 ns
+East visibilities                    -1.41 ns           4.38 ns
+AXI4-Lite, strobes, ``irq``          2.47 ns            4.33 ns
+Scan and BIST ports                  -1.00 ns           5.78 ns
 ===================================  =================  ======================
 
 Power and IR drop
@@ -257,35 +285,47 @@ share as the specification states it, 2% of the supply at 1.25 times the virus
 power. That is 1.6% (19.2 mV at the typical 1.2 V) at the virus power as
 simulated, because static drop scales with current.
 
-The table below holds the drop of release 1.0 at the typical corner (1.2 V),
-with the ten taps as the only sources. Sign-off's IR check takes its power from
-a simulation of the virus on the final netlist. The project's IR script
-(``make ir-sustained``) estimates power instead, from the toggle rates of the
-RTL registers, which the timer propagates through the logic. Its virus power
-comes out about 1.5 times sign-off's (run record "Virus power: sign-off against
-the IR script"). The scaled rows take the script's virus map to 1.25 times
-sign-off's virus power, because static drop grows in proportion to current.
+The table below holds the drop of this layout at the typical corner (1.2 V),
+with the ten taps as the only sources. Sign-off's IR check (run S1) takes its
+power from a simulation of the virus on the final netlist. The project's IR
+script (``make ir-sustained``, with S1's virus power) estimates power instead,
+from the toggle rates of the RTL registers, which the timer propagates through
+the logic. Both read one batch time of their run (5,760 cycles). The scaled
+rows take the script's virus map to 1.25 times sign-off's virus power, because
+static drop grows in proportion to current.
 
 =============================  =======  ==========  =========  ========  =========
 Workload and source            Rail     Power (mW)  Drop (mV)  Drop (%)  Limit (%)
 =============================  =======  ==========  =========  ========  =========
-sustained, IR script           ``VDD``  237.0       12.19      1.016     2.0
-sustained, IR script           ``VSS``  237.0       12.97      1.081     2.0
-virus, sign-off                ``VDD``  161.4       6.08       0.507     1.6
-virus, sign-off                ``VSS``  161.4       5.80       0.483     1.6
-virus, IR script               ``VDD``  245.0       12.46      1.039     1.6
-virus, IR script               ``VSS``  245.0       13.26      1.105     1.6
-virus, IR script scaled        ``VDD``  201.8       10.27      0.855     2.0
-virus, IR script scaled        ``VSS``  201.8       10.92      0.910     2.0
+sustained, IR script           ``VDD``  465.0       22.51      1.876     2.0
+sustained, IR script           ``VSS``  465.0       23.23      1.936     2.0
+virus, sign-off                ``VDD``  217.0       6.49       0.541     1.6
+virus, sign-off                ``VSS``  217.0       6.52       0.543     1.6
+virus, IR script               ``VDD``  479.0       22.76      1.897     1.6
+virus, IR script               ``VSS``  479.0       23.66      1.971     1.6
+virus, IR script scaled        ``VDD``  271.3       12.89      1.074     2.0
+virus, IR script scaled        ``VSS``  271.3       13.40      1.117     2.0
 =============================  =======  ==========  =========  ========  =========
 
-The script finds the worst points of both rails in the south-west of the
-block, at (492, 200) um on ``VDD`` and (461, 204) um on ``VSS``, under both
-workloads. Sign-off finds
-its worst point on ``VDD``, at (2399, 533) um.
+On this layout the script's virus power is 2.2 times sign-off's, mostly in the
+logic (216 against 53 mW) and the flip-flops (188 against 95 mW). The run
+record "Virus power: sign-off against the IR script" explains how the two
+count activity, and the gap has not been broken down further at 32 lanes. The
+unscaled rows of the script's virus therefore lie above 1.6%, at a power that
+the simulation of the virus never reaches. At the virus power as simulated
+sign-off reads 0.54% against 1.6%, and the script's map scaled to 1.25 times
+that power reads 1.12% against 2%. The sustained workload has no sign-off
+figure, and the script's estimate of it reads 1.94% on ``VSS`` against the
+2% limit.
 
-At 245 mW each rail carries about 204 mA, or 41 mA a tap if the taps shared it
-evenly. How the current divides between the taps was not measured.
+The script finds the worst point of ``VDD`` in the south-west of the block, at
+(795, 487) um among the lane groups, and that of ``VSS`` near the centre, at
+(1441, 816) um, under both workloads. Sign-off finds its worst points at
+(390, 1320) um on ``VDD`` and (975, 968) um on ``VSS``.
+
+At sign-off's 217 mW each rail carries about 181 mA, or 36 mA a tap if the
+taps shared it evenly. The script's 479 mW would be about 400 mA a rail and
+80 mA a tap. How the current divides between the taps was not measured.
 
 Views
 =====
@@ -347,9 +387,12 @@ the timer's figures at the ports on the final database, corner by corner. It
 compares like with like: the model's check tables at zero clock and data slew
 against the timer with no driver at the inputs, and its delay tables at zero
 clock slew and the pin's own load against the timer with no load outside the
-outputs. On release 1.0 all 494 figures of each corner agree within 10 ps
-(9.5 ps at most, at the slow corner), and no model figure lies below the
-timer's by more than the 0.01 ps to which both are rounded.
+outputs. The check allows 3% of a figure, or 10 ps where that is more. On
+this layout all 494 figures of each corner agree within it. The largest
+difference is 10.7 ps at the slow corner, on the 5.50 ns clock-to-output arc
+of ``scan_out[3]``, and 8.1 and 8.4 ps at the typical and fast corners. No
+model figure lies below the timer's by more than the 0.01 ps to which both are
+rounded.
 
 Known limits
 ------------
@@ -394,10 +437,11 @@ Synthesis, the flow and the views read the kit's Liberty for both macros, and
 the platform's copy is read nowhere. The repair therefore holds every
 ``DOUT`` pin to 64 fF, and each of the 1,024 ``A_DOUT`` pins of the 16 store
 macros drives its capture flip-flop directly, as the ring macros' pins do. The
-final electrical report of release 1.0 lists no violation of maximum
-capacitance, slew or fanout. The most heavily loaded ``DOUT`` pin carries
-12.4 fF at the slow corner, and the least slack of the store's read paths there
-is 1.05 ns. Sign-off times the macro from a run-time copy of its own with
+final electrical report of this layout lists no violation of maximum
+capacitance, slew or fanout, and neither does sign-off run S1. In S1 the most
+heavily loaded ``DOUT`` pin (``A_DOUT[63]`` of store macro 12) carries 20.9 fF
+at the slow corner, and the least slack of the store's read paths there is
+0.88 ns. Sign-off times the macro from a run-time copy of its own with
 0.064.
 
 The limit does not reach the models, whose pins are the block's own ports.

@@ -481,7 +481,8 @@ integration ``n - 1`` must end before the first batch of ``n + 1`` writes the
 bank. With one-batch integrations at 40 lanes that leaves about
 4,608 - 100 cycles for 1,937 words, so the east side must be ready 43% of the
 time on average to avoid overruns. At 24 lanes a one-batch integration
-leaves 7,680 - 100 cycles, about 26%. An average is not enough, because a
+leaves 7,680 - 100 cycles, about 26%, and at 32 lanes (release 2.0) 5,760 - 100
+cycles, about 34%. An average is not enough, because a
 drain that falls into a long stretch of low ``m_axis_tready`` still holds the
 batch after it. What avoids an overrun is at least 1,937 ready cycles between
 the start of a drain and the first batch that reuses its bank, less the
@@ -493,8 +494,8 @@ batch starts and 192 just before it ends, against the bound of 241. A hold of
 ``H`` cycles leaves ingress ``H`` / 80 sets further ahead at 24 lanes, and the
 source makes that up only while it is slower than the processing rate. At the
 processing rate the holds of a run add up, and once they pass 49 set times
-(3,920 cycles at 24 lanes, 5,880 at 16) ``s_axis_tready`` falls before every
-batch end. The east duty above keeps a run free of holds.
+(2,940 cycles at 32 lanes, 3,920 at 24, 5,880 at 16) ``s_axis_tready`` falls
+before every batch end. The east duty above keeps a run free of holds.
 
 An open integration closes as soon as both its last batch has ended (its last
 slot handed off) and the queue head is the next batch. A final strobe stamped

@@ -73,3 +73,26 @@ Map                         Power and corner                Limit       Worst po
 
 Both workloads put the worst point near the south edge in the west of the die, about 600 um west of the
 nearest south tap.
+
+Release 2.0
+-----------
+
+On the 2.0 layout (L32-2, 32 lanes) sign-off run S1 simulates 217.0 mW for the virus window and reads
+0.541% on ``VDD`` and 0.543% on ``VSS`` (6.52 mV, limit 1.6%). ``make ir-sustained`` with that report:
+
+===========  ====  ========  =======  ======  =======  ====================================
+Run          Rail  Power mW  Drop mV  Drop %  Limit %  Worst point
+===========  ====  ========  =======  ======  =======  ====================================
+sustained    VDD   465.0     22.51    1.876   2.0      (795, 487) um, lane group 2
+sustained    VSS   465.0     23.23    1.936   2.0      (1441, 816) um, centre
+virus x1.25  VDD   271.3     12.89    1.074   2.0      (795, 487) um
+virus x1.25  VSS   271.3     13.40    1.117   2.0      (1441, 816) um
+===========  ====  ========  =======  ======  =======  ====================================
+
+The script's own estimate of the virus is 479 mW, 2.2 times sign-off's (1.5 times on release 1.0), most of
+it in gates (216 against 53 mW) and flip-flops (188 against 95 mW), because it spreads register activity
+through the logic by probability and the 32-lane array holds more of both. At that estimate the virus rows
+read 1.90% and 1.97%, over the 1.6% that sign-off holds at the simulated power. The sustained figure of
+1.936% leaves little margin under 2%, but rests on the same estimate, which is about twice what sign-off's
+power analysis gives. The maps in ``doc/ir`` are now those of this run. The gap between the two power
+figures was not measured further.

@@ -74,3 +74,25 @@ inputs gave the same slack.
 
 Macro clock lead at the slow corner after routing was 0.583 ns in the first run, under the 0.6 ns of review
 item DR-10, while the tree had built 0.751 ns. The tree now aims at 0.85 ns and L32-2 has 0.793 ns.
+
+Lane array
+----------
+
+The plan puts the groups one above another with the crossbar at mid-height on the ring column's face. A
+trial at 24 lanes held each group's registers to a third of the lane array's height by inclusive regions
+and the crossbar's to a box at mid-height (scratch run R24): the placer treated them as fences, pushed
+other logic into the ring channels and left 202,648 gcells over at global routing. The groups are
+therefore not fenced, and the timing-driven placer stacks them by itself. Median and 10% to 90% heights of
+each group's registers in L32-2:
+
+==========  =================  ==============
+Unit        y, 10% to 90%      median x
+==========  =================  ==============
+group 3     1452 to 2071 um    784 um
+group 1     1225 to 2007 um    1268 um
+group 0     703 to 1255 um     1178 um
+group 2     170 to 639 um      1094 um
+crossbar    595 to 1641 um     808 um (median y 1204 um)
+==========  =================  ==============
+
+Group 3 spreads west into the ring channels' mouths at the top of the die.

@@ -61,3 +61,5 @@ T32,fe0f9e4 RTL with LANES 32 (scratch copy); first layout at 32 lanes; 3 gcells
 L32-1,21a36e2 plus ring face halo 30 um and no capacity cuts (scratch); first routed layout at 32 lanes,ECO on routed layout,-0.802 (-0.230 clk),-59.292,0.046,0,0,not recorded
 L32-2,0d8cf5a; lane group input stage,ECO on routed layout,0.006,0.000,0.039,0,0,2016060
 S1,0d8cf5a layout (L32-2) snapshot; whole sign-off run,whole sign-off,0.135 (func) 0.603 (shift),0.000,0.026,0,0,2016060
+F3,2720dbe clean checkout; make signoff with --record; layout identical to L32-2,whole sign-off and own checks,0.135 (func) 0.603 (shift),0.000,0.026,0,0,2016060
+F4,2720dbe clean checkout after F3; signoff run --release,release sign-off,0.135 (func) 0.603 (shift),0.000,0.026,0,0,2016060

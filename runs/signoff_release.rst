@@ -79,3 +79,108 @@ that F1 recorded in ``runs/signoff.csv``. The release bars leave nothing open an
 
 The other 27 checks passed as in F1, with the same figures, in 65 minutes. ``record`` found every main
 figure of F2 within 2% of F1's.
+
+
+Sign-off of release 2.0
+=======================
+
+Run F3 is ``make signoff`` on a clean checkout of commit ``2720dbe`` with an empty build folder. Its
+layout is L32-2 of the run table byte for byte (the same DEF), which sign-off run S1 had already passed
+but for the record of the 1.0 figures. The whole run took 62 minutes on 15 cores, with a CI rehearsal
+sharing the machine for its first half.
+
+The sign-off command::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 27 s
+    PASS  structure    7 of 7 items passed, 82 s
+    PASS  placement    3 of 3 items passed, 98 s
+    PASS  bench        15 of 15 items passed, 128 s
+    PASS  antenna      1 of 1 items passed, 228 s
+    PASS  crossings    8 of 8 items passed, 287 s
+    PASS  equiv        6 of 6 items passed, 363 s
+    PASS  coverage     3 of 3 items passed, 375 s
+    PASS  grid         7 of 7 items passed, 435 s
+    PASS  parasitics   3 of 3 items passed, 566 s
+    PASS  electrical   28 of 28 items passed, 567 s
+    PASS  slack        60 of 60 items passed, 571 s
+    PASS  corners      15 of 15 items passed, 572 s
+    PASS  exceptions   3 of 3 items passed, 1052 s
+    PASS  constrained  26 of 26 items passed, 1053 s
+    PASS  clocks       24 of 24 items passed, 1053 s
+    PASS  sdc          30 of 30 items passed, 1053 s
+    PASS  power        4 of 4 items passed, 1070 s
+    PASS  macros       11 of 11 items passed, 1100 s
+    PASS  rtl          7 of 7 items passed, 1285 s
+    PASS  ir           2 of 2 items passed, 1308 s
+    PASS  lvs          11 of 11 items passed, 1713 s
+    PASS  routing      5 of 5 items passed, 1718 s
+    PASS  drc          3 of 3 items passed, 1759 s
+    PASS  mutants      2 of 2 items passed, 1965 s
+    PASS  gatesim      22 of 22 items passed, 2272 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 10 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS xcorr: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The project's own checks after it all passed: ``make clocks`` (least macro clock lead 0.793 ns at the slow
+corner, ``lite_clk`` within 0.079 ns of ``clk``, clock-pin slew 130 ps at the typical corner), ``make
+timing`` (within 3 ps of sign-off), ``make check-views`` (14 checks), ``make checks`` (clock gates, BIST on
+the RTL and the routed netlist with both faults, scan shift through 16 chains and capture of 159,084 bits,
+the four-state and random-start reset runs, equivalence, the virus's switching in 11 of 11 classes, static
+IR of 1.936% under the sustained workload and 1.117% at 1.25 times the virus power, TopMetal2 spacing) and
+``make check-floorplan``.
+
+Run F4 is ``signoff run signoff/xcorr.toml --release`` in the same checkout after F3, with its own output
+folder. The release bars leave nothing open, and the record check compares F4's figures with those that F3
+wrote into ``runs/signoff.csv``::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 35 s
+    PASS  structure    7 of 7 items passed, 85 s
+    PASS  bench        15 of 15 items passed, 104 s
+    PASS  antenna      1 of 1 items passed, 233 s
+    PASS  coverage     3 of 3 items passed, 257 s
+    PASS  crossings    8 of 8 items passed, 292 s
+    PASS  equiv        6 of 6 items passed, 294 s
+    PASS  placement    3 of 3 items passed, 300 s
+    PASS  grid         7 of 7 items passed, 377 s
+    PASS  parasitics   3 of 3 items passed, 483 s
+    PASS  electrical   28 of 28 items passed, 484 s
+    PASS  slack        60 of 60 items passed, 492 s
+    PASS  corners      15 of 15 items passed, 494 s
+    PASS  exceptions   3 of 3 items passed, 735 s
+    PASS  clocks       24 of 24 items passed, 737 s
+    PASS  constrained  26 of 26 items passed, 737 s
+    PASS  sdc          30 of 30 items passed, 744 s
+    PASS  macros       11 of 11 items passed, 752 s
+    PASS  rtl          7 of 7 items passed, 1240 s
+    PASS  routing      5 of 5 items passed, 1339 s
+    PASS  drc          3 of 3 items passed, 1395 s
+    PASS  power        4 of 4 items passed, 1429 s
+    PASS  ir           2 of 2 items passed, 1701 s
+    PASS  lvs          11 of 11 items passed, 1743 s
+    PASS  mutants      2 of 2 items passed, 1858 s
+    PASS  gatesim      22 of 22 items passed, 2217 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 10 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS xcorr: 31 passed; not applicable: frozen, rebuilt, levels
+
+It took 37 minutes. Its figures equal F3's: setup +0.135 ns (``func`` and ``bist``) and +0.603 ns
+(``shift``) at the slow corner, hold +0.026 ns at the fast corner, 217.0 mW and 0.543% of static drop
+under the virus, 117,006 synthesized cells, 98.1% of lines and 97.2% of branches covered, and 29 of 30 and
+17 of 20 mutants caught.
+
+Notes of both runs that say what was left out: the equivalence of the routed netlist is compared with
+``scan_en`` and ``test_mode`` at 0, and 1,274 of its 46,858 compare points (lane product bits) rest on
+20,000 random cycles rather than a proof; the kit's extra DRC rules and density were not run
+(``[decks] extra_rules = false``); the macros are black boxes to DRC and LVS; power counts no glitches.

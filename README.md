@@ -5,53 +5,58 @@ multistatic meteor-radar receiver chip. It correlates 16 antenna channels from f
 receiving sites (complex 8-bit samples) over 16 lags for all 120 baselines, accumulates
 the lag products into a double-banked visibility store, tracks each site's phase drift
 against a calibration beacon, and streams phase-corrected visibilities to the imaging
-engine. It is one flat block in IHP SG13G2 at 150 MHz with 24 SRAM macros and 111,789
-synthesized cells, at 16 lanes (1.25 MS/s).
+engine. It is one flat block in IHP SG13G2 at 150 MHz with 24 SRAM macros and 117,006
+synthesized cells. Release 2.0 has 32 lanes and carries the channelizer's full 2.5 MS/s
+(60 cycles a sample set); release 1.0 had 16 lanes and 1.25 MS/s.
 
-![Routed layout of release 1.0](doc/xcorr_layout.png)
+![Routed layout of release 2.0](doc/xcorr_layout.png)
 
-The picture is the routed layout of release 1.0: the ring column on the west edge, the
-lane array in the middle, and the visibility store in the north-east and south-east
-corners with the east logic between them. The block is signed off: a clean-checkout
-`make signoff` of release 1.0 gave SIGNOFF PASS, and all of the project's own checks
-passed.
+The picture is the routed layout of release 2.0 (3175.20 x 2116.80 um): the ring column
+on the west edge, the four lane groups between it and the store, and the visibility
+store in the north-east and south-east corners with the east logic between them.
+
+Release 2.0 is signed off. Run F3, `make signoff` on a clean checkout of commit `2720dbe`,
+gave SIGNOFF PASS and every project check passed, and run F4, `signoff run
+signoff/xcorr.toml --release` on the same commit, gave SIGNOFF PASS.
 
 ## Targets and results
 
-Every figure below comes from commit `8e224a9`. Run F1 is `make signoff` on a clean
-checkout of that commit with an empty build folder, and run F2 is
-`signoff run signoff/xcorr.toml --release` in the same checkout afterwards
-(`runs/signoff_release.rst`).
+Every figure below comes from the release 2.0 layout, which commit `2720dbe` rebuilds.
+Run F3 is `make signoff` on a clean checkout of that commit with an empty build folder,
+and run F4 is `signoff run signoff/xcorr.toml --release` in the same checkout afterwards
+(`runs/signoff_release.rst`). Run S1 was the whole sign-off of the same layout before
+(`runs/layout_32.rst`).
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, AXI4-Lite clock | 6.667 ns, 13.333 ns | 6.6665 ns and 13.333 ns in the SDC | F1 |
-| Setup slack, every mode, slow corner, 5% OCV, extracted | >= 0 | +0.193 ns `func` and `bist`, +0.106 ns `shift` | F1 |
-| Hold slack, every mode, fast corner | >= 0 | +0.061 ns | F1 |
-| Outline, 1.5:1 at 62% starting utilization, fixed at RTL freeze | <= 7 mm2; 6,817,300 to 6,817,400 um2 | 3197.76 x 2131.92 um, 6,817,368.5 um2 | F1 |
-| Cells | <= 210,000 (planned 105,000) | 111,789 synthesized, 132,743 placed | F1 |
-| Lane-cycles per sample set, sustained workload | <= 1,920 | 1,920 (480 sets in 57,600 cycles at 16 lanes) | F1 |
-| Bench on RTL and netlists | every run passes | 11 of 11 on RTL, 22 of 22 gate-level | F1 |
-| RTL coverage, lines and branches | >= 90% | 98.2%, 97.1% | F1 |
-| Mutants caught, all and control | >= 26 of 30, >= 14 of 20 | 28 of 30, 16 of 20 (survivors in `doc/design_review.rst`) | F1 |
-| Static IR drop, virus, per rail, sign-off | <= 1.6% at the virus power | 0.507% (6.08 mV) at 161.4 mW | F1 |
-| Static IR drop at 1.25 times the virus power, own script | <= 2% | 0.86% `VDD`, 0.91% `VSS` at 201.8 mW | F1, `make ir-sustained` (`runs/ir_power.rst`) |
-| Static IR drop, sustained workload, own script | <= 2% | 1.02% `VDD`, 1.08% `VSS` at 237 mW | F1, `make ir-sustained` (maps in `doc/ir/`) |
-| Power virus switching, every register class | >= random data and workload | 12 of 12 classes | F1, `make activity-classes` (`runs/virus_pattern.rst`) |
-| DRC (kit's main rules, no waiver), LVS | clean | 0 markers, LVS clean | F1 |
-| Router and antenna violations, global route overflow | 0 | 0, 0, 0 | F1 |
-| Macro clock lead (review DR-10) | >= 0.6 ns | 0.643 to 1.314 ns, slow corner | F1, `make clocks` |
-| `lite_clk` insertion against `clk` (review DR-12) | within 0.2 ns | 0.043 ns slow, 0.029 ns fast | F1, `make clocks` |
-| Clock-pin slew, typical corner | <= 150 ps | 108 ps | F1, `make clocks` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest pair 16 um, 0 violations | F1, `make tm2-check` |
-| Flow's slack against sign-off's | within about 30 ps | within 27 ps in every mode and corner (`runs/flow_correlation.rst`) | F1, `make timing` |
-| Scan shift and capture, routed netlist | every chain, every bit | 16 chains; 12 patterns, 170,052 bits | F1 (`runs/netlist_sims.rst`) |
-| Memory BIST, routed netlist and RTL | clean passes, faults fail | `bist_done` after 5,387 cycles; both faults raise `bist_fail` | F1 (`runs/netlist_sims.rst`) |
-| Hand-off views against each other and the layout | all ports, places and port timing | 14 checks pass | F1, `make check-views` |
-| Whole sign-off from a clean checkout | SIGNOFF PASS | SIGNOFF PASS, 29 passed, 5 not applicable | F1 (`runs/signoff_release.rst`) |
-| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 passed, 4 not applicable | F2 (`runs/signoff_release.rst`) |
+| Core clock, AXI4-Lite clock | 6.667 ns, 13.333 ns | 6.6665 ns and 13.333 ns in the SDC | F3 |
+| Setup slack, every mode, slow corner, 5% OCV, extracted | >= 0 | +0.135 ns `func` and `bist`, +0.603 ns `shift` | F3 |
+| Hold slack, every mode, fast corner | >= 0 | +0.026 ns | F3 |
+| Sample set, sustained workload (`set_cycles`) | <= 80 cycles | 60 (480 sets in 28,800 cycles at 32 lanes) | F3 |
+| Lane-cycles per sample set | <= 1,920 | 1,920 | F3 |
+| Outline, 1.5:1 at 62% starting utilization, fixed at the 2.0 RTL freeze | <= 7 mm2 | 3175.20 x 2116.80 um, 6,721,263.4 um2; 62.1% at the floorplan | F3, `make check-floorplan` |
+| Synthesized cells (2.0 rule: under 150,000) | <= 210,000 | 117,006 synthesized, 141,913 placed | F3 |
+| Bench on RTL and netlists | every run passes | 15 of 15 on RTL, 22 of 22 gate-level | F3 |
+| RTL coverage, lines and branches | >= 90% | 98.1%, 97.2% | F3 |
+| Mutants caught, all and control | sign-off's bars | 29 of 30, 17 of 20 (survivors in `doc/design_review.rst`) | F3 |
+| Static IR drop, virus, per rail, sign-off | <= 1.6% at the virus power | 0.543% (6.52 mV) at 217.0 mW | F3 |
+| Static IR drop at 1.25 times the virus power, own script | <= 2% | 1.074% `VDD`, 1.117% `VSS` at 271.3 mW | F3, `make ir-sustained` (`runs/ir_power.rst`) |
+| Static IR drop, sustained workload, own script | <= 2% | 1.876% `VDD`, 1.936% `VSS` at 465 mW (script's estimate) | F3, `make ir-sustained` (maps in `doc/ir/`) |
+| Power virus switching, every register class | >= random data and workload | 11 of 11 classes | F3, `make activity-classes` (`runs/virus_pattern.rst`) |
+| DRC (kit's main rules, no waiver), LVS | clean | 0 markers, LVS clean | F3 |
+| Router and antenna violations, global route overflow | 0 | 0, 0, 0 | F3 |
+| Macro clock lead (review DR-10) | >= 0.6 ns | 0.793 to 1.309 ns, slow corner | F3, `make clocks` |
+| `lite_clk` insertion against `clk` (review DR-12) | within 0.2 ns | 0.067 ns slow, 0.062 ns fast | F3, `make clocks` |
+| Clock-pin slew, typical corner | <= 150 ps | 130 ps | F3, `make clocks` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest pair 16 um, 0 violations | F3, `make tm2-check` |
+| Flow's slack against sign-off's | within about 30 ps | within 3 ps in every mode and corner (`runs/flow_correlation.rst`) | F3, `make timing` |
+| Scan shift and capture, routed netlist | every chain, every bit | 16 chains of 694 to 838; 12 patterns, 159,084 bits | F3 (`make scan-check`, `make scan-capture`) |
+| Memory BIST, routed netlist and RTL | clean passes, faults fail | `bist_done` after 5,387 cycles; both faults raise `bist_fail` | F3 (`make bist-check`, `make bist-rtl`) |
+| Hand-off views against each other and the layout | all ports, places and port timing | 14 checks pass | F3, `make check-views` |
+| Whole sign-off from a clean checkout | SIGNOFF PASS | SIGNOFF PASS, 30 passed, 4 not applicable; every project check passed (62 minutes) | F3 |
+| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 passed, 3 not applicable (37 minutes) | F4 |
 
-The sign-off command's figures of run F1 are in `runs/signoff.csv` (written by its
+The sign-off command's figures of run F3 are in `runs/signoff.csv` (written by its
 `--record`). The project's own checks are make targets; `make signoff` runs them after
 the sign-off command.
 
@@ -112,40 +117,77 @@ NumPy runs the reference model.
 
 ## Status
 
-Closed: timing in every mode and corner, DRC (the NW.b1 markers at the store macros' pin
-edges were fixed in the floorplan, `runs/drc_nwell.rst`), LVS, IR under the virus and the
-sustained workload, and every check of the sign-off command and of the project. The flow
-now extracts as sign-off does, so its slack tables agree with sign-off's within 27 ps and
-the routed repair aims only 0.05 ns above zero (`runs/flow_correlation.rst`). The tracker
-fix after RTL freeze cleared the synthesis warning it was made for; the warnings that
-remain are listed with their reasons in `runs/synth_tracker.rst`.
+Closed: every target in the table above, for release 2.0 at 32 lanes, with SIGNOFF PASS
+from a clean checkout and with `--release`. What changed from release 1.0 and why is in
+`doc/plan.rst` (section Release 2.0) and in the run records `runs/lanes24_baseline.rst`,
+`runs/area_recovery.rst`, `runs/layout_32.rst` and `runs/virus_pattern.rst`; the review
+of the 2.0 plan is in `doc/design_review.rst` (rows DR-13 to DR-19 and R3).
 
 Open, and known:
 
-- Six mutants survive the sign-off command's mutant run, within its bars (two of the 30
-  drawn over all modules, four of the 20 in control logic). Two clock-gate mutants can't
-  be seen at the ports and fail the project's RTL check of the gated clocks
-  (`make gate-check`). The BIST compare-enable mutant fails `make bist-rtl` and the bench
-  in four-state simulation, but not sign-off's two-state run, for a reason not found. Of
-  the other three, one is unreachable, one needs about 11.8 million cycles, far beyond the
-  bench's time, and one changes no output. `doc/design_review.rst` lists each.
-- The project's IR script estimates 245 mW for the virus where sign-off simulates
-  161.4 mW, because it propagates register activity through the logic
-  (`runs/ir_power.rst`). Its maps are the more pessimistic of the two.
+- Four mutants survive the sign-off command's mutant run, within its bars. One (an
+  ingress term of `s_axis_tready`) is equivalent, one (bit 10 of `FRAMES`) needs about
+  1,024 frames, far beyond the bench's time, and two (the BIST compare enable and the
+  tracker's clock-gate enable) change nothing at the ports. The sign-off configuration
+  plants those two as source faults, and `make bist-rtl` and `make gate-check` catch
+  them. `doc/design_review.rst` lists each.
+- The project's IR script reads 1.936% under the sustained workload against the 2%
+  limit. It estimates that workload at 465 mW, about twice what sign-off's power
+  analysis gives for the virus, because it spreads register activity through the logic
+  (`runs/ir_power.rst`).
+- The layout's stages read the constraints before their own parasitics, so their port
+  budgets count from a register 0.12 ns later than sign-off's: the ECO's report shows the
+  port setup paths 0.13 ns worse and port hold about 0.07 ns better than sign-off. Sign-off
+  passes the layout with +0.026 ns of hold on such a path (`runs/flow_correlation.rst`).
+- No test compares the `s_axis_tready` record of the overrun run with the hold allowance
+  of the specification (review DR-18), the frame's pacing is not checked (R3-5), and no
+  bench case programs beacon phasors far from unit length (R3-2; the tracker's widths were
+  derived for the whole `BEACON` range).
+- The lane groups are placed by the timing-driven placer, which stacks them one above
+  another as the plan asks; regions that held them to bands broke placement at 24 lanes
+  (`runs/layout_32.rst`).
 - The kit's extra DRC rules and density were not run, as at a release of this size
   (`[decks] extra_rules = false`).
-- CI took 36 minutes in a clean-clone rehearsal of `001e47e` that shared the machine with a
-  whole sign-off run (aim 30).
+- CI took 29 minutes in a clean-clone rehearsal of `0931093` (15 of 15 steps passed), while
+  a whole `make signoff` shared the machine.
 
-## Release 1.0
+## Release notes
 
-Release 1.0 is commit `8e224a9`. It holds the RTL, the testbench and the project's own
-checks, the constraints of the three modes, the flow from synthesis to the ECO stage and
-the hand-off views, and the sign-off configuration. Its figures are those in the table
-above: run F1, a clean-checkout `make signoff` of that commit, gave SIGNOFF PASS, and run
-F2, `signoff run signoff/xcorr.toml --release` in the same checkout, gave SIGNOFF PASS as well. Later
-commits add only records and documents.
+### Release 2.0
+
+Release 2.0 is commit `2720dbe`, at 32 lanes: the channelizer's full 2.5 MS/s at 60 cycles a
+sample set, in a die of 3175.20 x 2116.80 um (6.721 mm2), with the function, frame,
+register map, ports, macros, clocks, modes, port budgets and IR limits of release 1.0. Area
+came out of the logic: the channel powers are summed from the ring read stream and kept in
+the store's spare words, the tracker works with one serial multiplier and three open pair
+sums, the lanes multiply in one stage behind an input register of their group, and the
+correction unit has four register stages instead of seven (0.54 mm2 with scan at 24 lanes
+and 0.04 mm2 more in the correction unit,
+`runs/area_recovery.rst`). By the 2.0 rule (the largest `LANES` within 7 mm2 and under
+150,000 cells) that allowed 32 lanes, since 40 give 7.136 mm2. The floorplan keeps 1.0's
+macro places, with wider store channels and corridor and no rows in the halos
+(`runs/layout_32.rst`); the virus was derived again for 32 lanes (`runs/virus_pattern.rst`).
+Runs F3 and F4 above are its sign-off (`runs/signoff_release.rst`); later commits add only
+records and documents.
+
+To rebuild it, check out `2720dbe` with the installed tools and kit, and run `make
+signoff` (about 60 minutes on 15 cores); `make views` alone builds the hand-off views in
+`build/xcorr/views`, which `doc/integration.rst` describes for the chip.
+
+### Release 1.0
+
+Release 1.0 is commit `8e224a9`, at 16 lanes (1.25 MS/s) in a die of 3197.76 x 2131.92 um.
+It holds the RTL, the testbench and the project's own checks, the constraints of the
+three modes, the flow from synthesis to the ECO stage and the hand-off views, and the
+sign-off configuration. Run F1, a clean-checkout `make signoff` of that commit, gave
+SIGNOFF PASS with setup +0.193 ns (`func`) and +0.106 ns (`shift`), hold +0.061 ns,
+virus IR 0.507% at 161.4 mW and 111,789 cells, and run F2, `signoff run
+signoff/xcorr.toml --release` in the same checkout, gave SIGNOFF PASS as well
+(`runs/signoff_release.rst`). The locked limits have since changed for release 2.0 (a
+die below 7 mm2 where 1.0 fixed its own outline, and at most 80 cycles a set where 1.0
+takes 120), so a sign-off of that commit today fails its lock check and that goal; its
+flow and the project's own checks rebuild as they were.
 
 To rebuild it, check out `8e224a9` with the installed tools and kit, and run `make
 signoff` (about 90 minutes on 15 cores); `make views` alone builds the hand-off views in
-`build/xcorr/views`. `doc/integration.rst` describes them for the chip.
+`build/xcorr/views`. The `doc/integration.rst` of that commit describes them for the chip.

@@ -20,9 +20,9 @@ LAYOUT_NETLIST := $(CHECKS)/netlist/$(LAYOUT_STAGE).v
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 SYNTH_STAGES ?= $(BUILD)/synth/stages
 
-.PHONY: checks gate-check bist-rtl scan-check scan-capture reset-check bist-check equiv-check ir-sustained tm2-check \
+.PHONY: checks gate-check bist-rtl tracker-range scan-check scan-capture reset-check bist-check equiv-check ir-sustained tm2-check \
   activity-classes layout-stage
-checks: gate-check bist-rtl scan-check scan-capture reset-check bist-check equiv-check activity-classes ir-sustained tm2-check
+checks: gate-check bist-rtl tracker-range scan-check scan-capture reset-check bist-check equiv-check activity-classes ir-sustained tm2-check
 
 # The checks read the flow's results as they stand and never rebuild them.
 layout-stage:
@@ -149,6 +149,29 @@ bist-rtl: tb/bist_netlist_tb.sv $(INSIDE_RTL)
 	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(INSIDE_RTL) tb/bist_netlist_tb.sv > $(CHECKS)/bist_rtl/files.f
 	$(foreach fault,0 $(BIST_FAULTS),$(call bist_run,bist_rtl,bist_rtl_tb,fault_$(fault),+bist_fault=$(fault)))
 	$(call bist_run,bist_rtl,bist_rtl_tb,abort,+bist_abort)
+
+# Tracker range
+# The tracker alone takes drains and beacon tables from the reference model's cases, over every BEACON
+# value and full-scale lag-0 words, and must match the model's phases and phasors after every update.
+TRACKER_RANGE_RTL = $(patsubst rtl/%,$(RTL_DIR)/%,rtl/xcorr_pkg.sv rtl/clock_gate.sv rtl/fringe_tracker.sv)
+
+tracker-range: tb/tracker_range_tb.sv scripts/tracker_range_cases.py model/xcorr_model.py $(TRACKER_RANGE_RTL)
+	@mkdir -p $(CHECKS)/tracker_range
+	@rm -f $(CHECKS)/tracker_range/cases.hex $(CHECKS)/tracker_range/expected.hex $(CHECKS)/tracker_range/tracker.log
+	$(PYTHON) scripts/tracker_range_cases.py --out $(CHECKS)/tracker_range > $(CHECKS)/tracker_range/cases.log \
+	  || (cat $(CHECKS)/tracker_range/cases.log; echo "tracker-range: FAIL"; exit 1)
+	@tail -1 $(CHECKS)/tracker_range/cases.log
+	@for name in cases expected; do test -s $(CHECKS)/tracker_range/$$name.hex \
+	  || { echo "tracker-range: no $$name.hex in $(CHECKS)/tracker_range"; echo "tracker-range: FAIL"; exit 1; }; done
+	printf '%s\n' $(CELL_MODELS) $(TRACKER_RANGE_RTL) tb/tracker_range_tb.sv > $(CHECKS)/tracker_range/files.f
+	$(check_sim) -f $(CHECKS)/tracker_range/files.f --top tracker_range_tb --seed 1 +vectors=$(CHECKS)/tracker_range \
+	  > $(CHECKS)/tracker_range/tracker.log 2>&1 && grep -q "^TRACKER RANGE PASS" $(CHECKS)/tracker_range/tracker.log \
+	  || (grep -v warning $(CHECKS)/tracker_range/tracker.log | tail -25; \
+	      first=$$(sed -n 's/^first failing update //p' $(CHECKS)/tracker_range/tracker.log); \
+	      test -z "$$first" || awk -v n="$$first" '$$1 == n { print "first failing case:", $$0 }' \
+	        $(CHECKS)/tracker_range/cases.log; \
+	      echo "tracker-range: FAIL"; exit 1)
+	@grep -E "^(updates|TRACKER)" $(CHECKS)/tracker_range/tracker.log
 
 # Equivalence
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder of

@@ -170,9 +170,9 @@ Bench runs are named by their plusargs, flow runs by their record in ``runs/``.
    * - R3-2
      - The tracker's ranges assumed unit beacon phasors, but ``BEACON`` takes any Q2.14 value. With every phasor at 0x80008000 the expected phasor is 2^17, and a 100-batch full-scale calibration integration gives a pair sum of 40,265,318,400, over 2^35. Trimmed to 36 bits, the pair angle would come out as -32768 instead of 0.
      - major
-     - Operand widths are trimmed only to what the full register range can reach (expected phasor 19 bits, pair sums 38 bits signed).
-     - Review of the tracker's widths against that range; a tracker case with that beacon is not in the testbench (open).
-     - open
+     - Operand widths are derived from the whole register range (expected phasor 19 bits, pair sums 40 bits, of which full-scale cases need 39).
+     - ``make tracker-range``: the tracker alone against the model over 40 updates with extreme, mixed, zero and random beacon tables, full-scale and field-limit lag-0 words, every loop gain and stalled drains. It fails on a copy with the second operand one bit narrower (fault ``tracker_operand_narrow``), which the testbench passes.
+     - passes
    * - R3-3
      - The tracker section still cleared six pair sums and vectored all six after the drain. Built that way with three sums, pairs 0 to 2 are overwritten at drain indices 912, 976 and 1,520.
      - minor

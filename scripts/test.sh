@@ -43,9 +43,11 @@ step scan-capture make --no-print-directory scan-capture
 step reset make --no-print-directory reset-check
 step bist make --no-print-directory bist-check
 
-# RTL checks that look inside: clock gates and the memory BIST, and the virus's switching by register class
+# RTL checks that look inside: clock gates, the memory BIST and the tracker over the whole BEACON range, and the
+# virus's switching by register class
 step gate make --no-print-directory gate-check
 step bist-rtl make --no-print-directory bist-rtl
+step tracker-range make --no-print-directory tracker-range
 step activity make --no-print-directory activity-classes
 
 # hand-off views and their check

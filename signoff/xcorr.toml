@@ -120,3 +120,11 @@ name = "tracker_gate_held_open"
 patch = "tests/faults/tracker_gate_open.patch"
 command = "make gate-check"
 says = "must stop"
+
+# The testbench programs only unit beacon phasors, so a tracker register one bit too narrow for the whole
+# BEACON range passes it. The project's tracker range check must catch it.
+[[fault]]
+name = "tracker_operand_narrow"
+patch = "tests/faults/tracker_width.patch"
+command = "make tracker-range"
+says = "TRACKER RANGE FAIL"

@@ -72,15 +72,16 @@ sign-off command's early checks on the placed design and its timing, routing, pl
 and constraint checks on the routed one; the floorplan and scan target check; the
 equivalence proof of the routed netlist against the RTL; scan shift and scan capture on
 the routed netlist; the four-state reset simulation; the memory BIST on the routed
-netlist and on the RTL; the clock-gate check; the power virus's switching by register
-class; and the hand-off views with their check. It ends with `test: N passed, N failed`.
+netlist and on the RTL; the clock-gate check; the tracker alone over the whole `BEACON`
+range; the power virus's switching by register class; and the hand-off views with their
+check. It ends with `test: N passed, N failed`.
 
 `make signoff` rebuilds everything to GDS and the hand-off views, runs the whole sign-off
 with `--record`, and then the project's own checks: `make clocks` (insertion, skew, macro
 clock lead, clock-pin slew in every mode and corner), `make timing` (the flow's slack in
 every mode and corner beside sign-off's), `make check-views`, `make checks` (scan shift
-and capture, reset, BIST, clock gates, equivalence, virus switching, static IR of the
-sustained workload and the virus, TopMetal2 spacing) and `make check-floorplan`. Each
+and capture, reset, BIST, clock gates, the tracker's range, equivalence, virus switching,
+static IR of the sustained workload and the virus, TopMetal2 spacing) and `make check-floorplan`. Each
 flow stage keeps a checkpoint under `build/` and is redone only when the content of its
 inputs changes.
 
@@ -140,9 +141,9 @@ Open, and known:
   port setup paths 0.13 ns worse and port hold about 0.07 ns better than sign-off. Sign-off
   passes the layout with +0.026 ns of hold on such a path (`runs/flow_correlation.rst`).
 - No test compares the `s_axis_tready` record of the overrun run with the hold allowance
-  of the specification (review DR-18), the frame's pacing is not checked (R3-5), and no
-  bench case programs beacon phasors far from unit length (R3-2; the tracker's widths were
-  derived for the whole `BEACON` range).
+  of the specification (review DR-18), and the frame's pacing is not checked (R3-5). Beacon
+  phasors far from unit length, which the testbench never programs (R3-2), are covered by
+  `make tracker-range`, added after the release commit.
 - The lane groups are placed by the timing-driven placer, which stacks them one above
   another as the plan asks; regions that held them to bands broke placement at 24 lanes
   (`runs/layout_32.rst`).
@@ -167,8 +168,9 @@ and 0.04 mm2 more in the correction unit,
 150,000 cells) that allowed 32 lanes, since 40 give 7.136 mm2. The floorplan keeps 1.0's
 macro places, with wider store channels and corridor and no rows in the halos
 (`runs/layout_32.rst`); the virus was derived again for 32 lanes (`runs/virus_pattern.rst`).
-Runs F3 and F4 above are its sign-off (`runs/signoff_release.rst`); later commits add only
-records and documents.
+Runs F3 and F4 above are its sign-off (`runs/signoff_release.rst`). Later commits add
+records and documents, and one project check, `make tracker-range` (the tracker alone over
+the whole `BEACON` range, review R3-2), which also runs in CI and in `make checks`.
 
 To rebuild it, check out `2720dbe` with the installed tools and kit, and run `make
 signoff` (about 60 minutes on 15 cores); `make views` alone builds the hand-off views in

@@ -38,7 +38,7 @@ and run F4 is `signoff run signoff/xcorr.toml --release` in the same checkout af
 | Synthesized cells (2.0 rule: under 150,000) | <= 210,000 | 117,006 synthesized, 141,913 placed | F3 |
 | Bench on RTL and netlists | every run passes | 15 of 15 on RTL, 22 of 22 gate-level | F3 |
 | RTL coverage, lines and branches | >= 90% | 98.1%, 97.2% | F3 |
-| Mutants caught, all and control | sign-off's bars | 29 of 30, 17 of 20 (survivors in `doc/design_review.rst`) | F3 |
+| Mutants caught, all and control | >= 85%, >= 70% | 29 of 30 (96.7%), 17 of 20 (85%) (survivors in `doc/design_review.rst`) | F3 |
 | Static IR drop, virus, per rail, sign-off | <= 1.6% at the virus power | 0.543% (6.52 mV) at 217.0 mW | F3 |
 | Static IR drop at 1.25 times the virus power, own script | <= 2% | 1.074% `VDD`, 1.117% `VSS` at 271.3 mW | F3, `make ir-sustained` (`runs/ir_power.rst`) |
 | Static IR drop, sustained workload, own script | <= 2% | 1.876% `VDD`, 1.936% `VSS` at 465 mW (script's estimate) | F3, `make ir-sustained` (maps in `doc/ir/`) |

@@ -18,7 +18,7 @@ activity_args_workload := +test=workload
 
 activity_ns = $$(awk 'BEGIN { printf "%.3f", $(1) * $(ACTIVITY_PERIOD_NS) }')
 
-.PHONY: activity-classes
+.PHONY: activity-classes frame-pacing
 
 $(ACTIVITY_DIR)/%.vcd: tb/xcorr_tb.sv tb/activity_dump.sv $(RTL_FILES) tests/cases/%/sets.hex tests/cases/%/expected.hex
 	@mkdir -p $(@D)
@@ -33,3 +33,9 @@ activity-classes: $(ACTIVITY_DIR)/virus.vcd $(ACTIVITY_DIR)/random.vcd $(ACTIVIT
 	@$(PYTHON) scripts/activity_classes.py $(ACTIVITY_DIR)/virus.vcd --against random=$(ACTIVITY_DIR)/random.vcd \
 	  --against workload=$(ACTIVITY_DIR)/workload.vcd --period-ps $(call activity_ns,1000) > $(ACTIVITY_DIR)/classes.rpt; \
 	  status=$$?; cat $(ACTIVITY_DIR)/classes.rpt; exit $$status
+
+# Pace of the east stream
+# The same windows hold one whole frame each, sent while m_axis_tready stays high. After the header the first
+# visibility must follow within three cycles, and every later word in the cycle after the one before.
+frame-pacing: $(ACTIVITY_DIR)/virus.vcd $(ACTIVITY_DIR)/random.vcd $(ACTIVITY_DIR)/workload.vcd scripts/frame_pacing.py
+	$(PYTHON) scripts/frame_pacing.py $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/virus.vcd $(ACTIVITY_DIR)/random.vcd

@@ -22,7 +22,7 @@ SYNTH_STAGES ?= $(BUILD)/synth/stages
 
 .PHONY: checks gate-check bist-rtl tracker-range scan-check scan-capture reset-check bist-check equiv-check ir-sustained tm2-check \
   activity-classes layout-stage
-checks: gate-check bist-rtl tracker-range scan-check scan-capture reset-check bist-check equiv-check activity-classes ir-sustained tm2-check
+checks: gate-check bist-rtl tracker-range scan-check scan-capture reset-check bist-check equiv-check activity-classes frame-pacing ir-sustained tm2-check
 
 # The checks read the flow's results as they stand and never rebuild them.
 layout-stage:

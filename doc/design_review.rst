@@ -186,11 +186,11 @@ Bench runs are named by their plusargs, flow runs by their record in ``runs/``.
      - Specification (Integrations).
      - done
    * - R3-5
-     - 1.0 sent the 16 power words one every other cycle, against the interface specification's "as fast as ``m_axis_tready`` allows". With the powers drained from the store they follow at full rate, so the frame is 15 cycles shorter.
+     - 1.0 sent the 16 power words one every other cycle, against the interface specification's "as fast as ``m_axis_tready`` allows", and every frame waits three cycles after its header. With the powers drained from the store they follow at full rate, so the frame is 15 cycles shorter.
      - minor
-     - The interface specification states the pace of every frame word.
-     - Pacing is not checked by the testbench (open).
-     - open
+     - The interface specification states the pace: the first visibility within three cycles of the header, then a word in every cycle in which the one before was taken.
+     - ``make frame-pacing`` on the testbench's workload, virus and random windows (one whole frame each). It fails on release 1.0's RTL, with 15 idle cycles among the power words.
+     - passes
    * - R3-6
      - Specification text not updated for the power path, the three sums and the die rule, and some numbers given twice.
      - minor

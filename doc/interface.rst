@@ -119,7 +119,11 @@ Header bits  Field
 
 For example, frame 3 of a calibration integration of ten batches starting at
 batch 1,234 has the header 0x584304D2_020A0003. A frame is sent only after
-the previous one has ended. Words follow as fast as ``m_axis_tready`` allows.
+the previous one has ended. The first visibility is offered at most three
+cycles after the header is taken, while the drain's read and the correction
+pipeline fill. From then on a word is offered in every cycle in which the one
+before was taken, so with ``m_axis_tready`` held high a frame takes 1,940
+cycles.
 
 Registers
 =========

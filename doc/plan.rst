@@ -188,8 +188,9 @@ and written into the batch's own bank under its first-batch flag. They reach
 the store about 100 cycles after the first slot ends, long before the
 integration's last slot, so a bank still drains only after its last lane sum.
 The drain reads 1,936 words in index order, so the powers leave as frame
-words 1,921 to 1,936 as before, and the frame keeps its timing because the
-east port's pace is set by the drain and ``m_axis_tready`` alone. A shallower
+words 1,921 to 1,936 as before. They now leave one a cycle, where release 1.0
+sent them every other cycle, so a frame ends up to 15 cycles sooner; the
+interface specification states the pace (section Frame stream). A shallower
 lane pipeline hands its sums over a fixed number of cycles earlier, which
 the collector's schedule absorbs. The tracker's update is still complete
 before the next drain.

@@ -49,6 +49,7 @@ step gate make --no-print-directory gate-check
 step bist-rtl make --no-print-directory bist-rtl
 step tracker-range make --no-print-directory tracker-range
 step activity make --no-print-directory activity-classes
+step frame-pacing make --no-print-directory frame-pacing
 
 # hand-off views and their check
 step views make --no-print-directory check-views

@@ -150,8 +150,9 @@ Open, and known:
   (`runs/layout_32.rst`).
 - The kit's extra DRC rules and density were not run, as at a release of this size
   (`[decks] extra_rules = false`).
-- CI took 29 minutes in a clean-clone rehearsal of `0931093` (15 of 15 steps passed), while
-  a whole `make signoff` shared the machine.
+- CI took 33 minutes in a clean-clone rehearsal of `685b19d` (17 of 17 steps passed), three
+  over the aim of 30; the sign-off command's routed-layout checks take 12 of them, most of it
+  in extraction.
 
 ## Release notes
 

@@ -21,8 +21,8 @@ SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 SYNTH_STAGES ?= $(BUILD)/synth/stages
 
 .PHONY: checks gate-check bist-rtl tracker-range scan-check scan-capture reset-check bist-check equiv-check ir-sustained tm2-check \
-  activity-classes layout-stage
-checks: gate-check bist-rtl tracker-range scan-check scan-capture reset-check bist-check equiv-check activity-classes frame-pacing ir-sustained tm2-check
+  activity-classes layout-stage overrun-allowance
+checks: gate-check bist-rtl tracker-range overrun-allowance scan-check scan-capture reset-check bist-check equiv-check activity-classes frame-pacing ir-sustained tm2-check
 
 # The checks read the flow's results as they stand and never rebuild them.
 layout-stage:
@@ -149,6 +149,18 @@ bist-rtl: tb/bist_netlist_tb.sv $(INSIDE_RTL)
 	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(INSIDE_RTL) tb/bist_netlist_tb.sv > $(CHECKS)/bist_rtl/files.f
 	$(foreach fault,0 $(BIST_FAULTS),$(call bist_run,bist_rtl,bist_rtl_tb,fault_$(fault),+bist_fault=$(fault)))
 	$(call bist_run,bist_rtl,bist_rtl_tb,abort,+bist_abort)
+
+# Overrun allowance
+# One set every 60 cycles with one-batch integrations, and three holds made by low m_axis_tready. After
+# the first two the source must see only the prefetch drops, after the third the ring bound before every
+# batch end.
+overrun-allowance: tb/overrun_allowance_tb.sv $(INSIDE_RTL)
+	@mkdir -p $(CHECKS)/overrun
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(INSIDE_RTL) tb/overrun_allowance_tb.sv > $(CHECKS)/overrun/files.f
+	$(check_sim) -f $(CHECKS)/overrun/files.f --top overrun_allowance_tb --seed 1 > $(CHECKS)/overrun/overrun.log 2>&1 \
+	  && grep -q "^OVERRUN ALLOWANCE PASS" $(CHECKS)/overrun/overrun.log \
+	  || (grep -v warning $(CHECKS)/overrun/overrun.log | tail -25; echo "overrun-allowance: FAIL"; exit 1)
+	@grep -E "^(allowance|hold|holds|sets ahead|inside|batch end|OVERRUN)" $(CHECKS)/overrun/overrun.log
 
 # Tracker range
 # The tracker alone takes drains and beacon tables from the reference model's cases, over every BEACON

@@ -152,9 +152,9 @@ Bench runs are named by their plusargs, flow runs by their record in ``runs/``.
    * - DR-18
      - The hold at an overrun is absorbed only once. With the source at the processing rate the backlog of a hold is never made up, so two holds of 1,500 cycles at 32 lanes use all 49 spare sets and ``s_axis_tready`` then falls at every batch end.
      - minor
-     - The specification states the hold that the spare sets absorb (3,920 cycles in all at 24 lanes) and the ready cycles that the east side must give in each drain window (Integrations).
-     - ``+test=overrun``.
-     - specification done; ``+test=overrun`` passes, but no test compares the ``s_axis_tready`` record with the allowance (open)
+     - The specification states the hold that the spare sets absorb (2,940 cycles in all at 32 lanes) and the ready cycles that the east side must give in each drain window (Integrations).
+     - ``make overrun-allowance``: one set every 60 cycles and three holds of about 1,200 cycles. After two, the source sees only the prefetch's drops (15 cycles at most); after the third, 688 cycles low before each batch end, the allowance measured at 2,972 cycles (49.5 set times, since a batch's last set comes half a set before its end). It fails on a ring bound one set short (fault ``ring_bound_short``), which the testbench passes.
+     - passes
    * - DR-19
      - The IR contingency named TopMetal1, which already covers 65% of its layer against a 70% density limit.
      - minor
@@ -204,11 +204,11 @@ Bench runs are named by their plusargs, flow runs by their record in ``runs/``.
      - ``runs/lanes24_baseline.rst`` and the records after it.
      - done: ``runs/area_recovery.rst``
    * - R3-8
-     - The interface specification says ``s_axis_tready`` falls for single cycles during the prefetch, but the prefetch holds port A for 15 cycles and the skid buffer holds two beats, so a back-to-back source sees about 13 cycles low a slot.
+     - The interface specification said ``s_axis_tready`` falls for single cycles during the prefetch, but the prefetch holds port A for 15 cycles a slot.
      - minor
-     - The interface specification states the actual bound.
-     - Specification.
-     - done
+     - The interface specification states the bound: up to 15 cycles in a row once a slot.
+     - ``make overrun-allowance`` measures 15 cycles at most while no hold is pending.
+     - passes
 
 Mutant survivors
 ----------------

@@ -82,9 +82,8 @@ No ``tlast`` on beat 7 (long)          set dropped, ``FRAMING_ERRORS`` counts on
 ``s_axis_tready`` falls when beat 0 of set ``t`` would break
 ``t < base + 241``, where ``base`` is the first set of the batch in process.
 It also falls while the ring's port A is taken by the prefetch, which holds
-it for 15 cycles in each slot. The two-entry skid buffer takes two beats of
-those, so a source that sends a beat every cycle sees ``s_axis_tready`` low for
-up to 13 cycles a slot. The source may hold ``tvalid`` low at any time.
+it for 15 cycles in each slot, so a source sees ``s_axis_tready`` low for up to
+15 cycles in a row once a slot. The source may hold ``tvalid`` low at any time.
 
 Frame stream
 ============

@@ -128,3 +128,11 @@ name = "tracker_operand_narrow"
 patch = "tests/faults/tracker_width.patch"
 command = "make tracker-range"
 says = "TRACKER RANGE FAIL"
+
+# A ring bound one set short still passes the testbench's overrun run. The project's allowance check must
+# catch it.
+[[fault]]
+name = "ring_bound_short"
+patch = "tests/faults/overrun_bound.patch"
+command = "make overrun-allowance"
+says = "OVERRUN ALLOWANCE FAIL"

@@ -73,16 +73,16 @@ and constraint checks on the routed one; the floorplan and scan target check; th
 equivalence proof of the routed netlist against the RTL; scan shift and scan capture on
 the routed netlist; the four-state reset simulation; the memory BIST on the routed
 netlist and on the RTL; the clock-gate check; the tracker alone over the whole `BEACON`
-range; the power virus's switching by register class and the east stream's pace; and the
+range; the ring's allowance for holds at an overrun; the power virus's switching by register class and the east stream's pace; and the
 hand-off views with their check. It ends with `test: N passed, N failed`.
 
 `make signoff` rebuilds everything to GDS and the hand-off views, runs the whole sign-off
 with `--record`, and then the project's own checks: `make clocks` (insertion, skew, macro
 clock lead, clock-pin slew in every mode and corner), `make timing` (the flow's slack in
 every mode and corner beside sign-off's), `make check-views`, `make checks` (scan shift
-and capture, reset, BIST, clock gates, the tracker's range, equivalence, virus switching,
-frame pacing, static IR of the sustained workload and the virus, TopMetal2 spacing) and
-`make check-floorplan`. Each
+and capture, reset, BIST, clock gates, the tracker's range, the overrun allowance,
+equivalence, virus switching, frame pacing, static IR of the sustained workload and the
+virus, TopMetal2 spacing) and `make check-floorplan`. Each
 flow stage keeps a checkpoint under `build/` and is redone only when the content of its
 inputs changes.
 
@@ -141,10 +141,10 @@ Open, and known:
   budgets count from a register 0.12 ns later than sign-off's: the ECO's report shows the
   port setup paths 0.13 ns worse and port hold about 0.07 ns better than sign-off. Sign-off
   passes the layout with +0.026 ns of hold on such a path (`runs/flow_correlation.rst`).
-- No test compares the `s_axis_tready` record of the overrun run with the hold allowance
-  of the specification (review DR-18). The frame's pace (R3-5) and beacon phasors far from
-  unit length (R3-2), which the testbench does not cover, are checked by `make frame-pacing`
-  and `make tracker-range`, added after the release commit.
+- Three checks were added after the release commit for what the locked testbench does not
+  cover: the hold allowance of the ring (review DR-18, `make overrun-allowance`), the
+  frame's pace (R3-5, `make frame-pacing`) and beacon phasors far from unit length (R3-2,
+  `make tracker-range`). Each fails on a bad copy of the RTL that the testbench passes.
 - The lane groups are placed by the timing-driven placer, which stacks them one above
   another as the plan asks; regions that held them to bands broke placement at 24 lanes
   (`runs/layout_32.rst`).
@@ -171,9 +171,10 @@ and 0.04 mm2 more in the correction unit,
 macro places, with wider store channels and corridor and no rows in the halos
 (`runs/layout_32.rst`); the virus was derived again for 32 lanes (`runs/virus_pattern.rst`).
 Runs F3 and F4 above are its sign-off (`runs/signoff_release.rst`). Later commits add
-records and documents, and two project checks that also run in CI and in `make checks`:
-`make tracker-range` (the tracker alone over the whole `BEACON` range, review R3-2) and
-`make frame-pacing` (the east stream's pace in the testbench's activity windows, R3-5).
+records and documents, and three project checks that also run in CI and in `make checks`:
+`make tracker-range` (the tracker alone over the whole `BEACON` range, review R3-2), `make
+frame-pacing` (the east stream's pace in the testbench's activity windows, R3-5) and `make
+overrun-allowance` (the holds that the ring's spare sets absorb, DR-18).
 
 To rebuild it, check out `2720dbe` with the installed tools and kit, and run `make
 signoff` (about 60 minutes on 15 cores); `make views` alone builds the hand-off views in

@@ -150,7 +150,7 @@ Open, and known:
   (`runs/layout_32.rst`).
 - The kit's extra DRC rules and density were not run, as at a release of this size
   (`[decks] extra_rules = false`).
-- CI took 33 minutes in a clean-clone rehearsal of `685b19d` (17 of 17 steps passed), three
+- CI took 31 minutes in a clean-clone rehearsal of `a503de9` (18 of 18 steps passed), just
   over the aim of 30; the sign-off command's routed-layout checks take 12 of them, most of it
   in extraction.
 

@@ -84,13 +84,14 @@ figure = "lane_cycles_per_set"
 value = "bench_lanes * bench_sustained_cycles / bench_sustained_sets"
 max = 1920
 
-# sample rate carried: 24 lanes or more, 1.875 MS/s at 150 MHz
+# sample rate carried: 32 lanes, 2.5 MS/s at 150 MHz
 [[goal]]
 figure = "set_cycles"
 value = "bench_sustained_cycles / bench_sustained_sets"
-max = 80
+max = 60
 
-# outline, macros included, within 7 mm2 until the 2.0 RTL freeze fixes it
+# outline fixed at the 2.0 RTL freeze: 3175.20 x 2116.80 um, 1.5:1 at 62% starting utilization
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+min = 6721200
+max = 6721300

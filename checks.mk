@@ -21,8 +21,8 @@ SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 SYNTH_STAGES ?= $(BUILD)/synth/stages
 
 .PHONY: checks gate-check bist-rtl tracker-range scan-check scan-capture reset-check bist-check equiv-check ir-sustained tm2-check \
-  activity-classes layout-stage overrun-allowance
-checks: gate-check bist-rtl tracker-range overrun-allowance scan-check scan-capture reset-check bist-check equiv-check activity-classes frame-pacing ir-sustained tm2-check
+  activity-classes layout-stage overrun-allowance frames-count
+checks: gate-check bist-rtl tracker-range overrun-allowance frames-count scan-check scan-capture reset-check bist-check equiv-check activity-classes frame-pacing ir-sustained tm2-check
 
 # The checks read the flow's results as they stand and never rebuild them.
 layout-stage:
@@ -184,6 +184,21 @@ tracker-range: tb/tracker_range_tb.sv scripts/tracker_range_cases.py model/xcorr
 	        $(CHECKS)/tracker_range/cases.log; \
 	      echo "tracker-range: FAIL"; exit 1)
 	@grep -E "^(updates|TRACKER)" $(CHECKS)/tracker_range/tracker.log
+
+# FRAMES count
+# The csr alone counts frames through every power of two up to one past the 2^16 wrap, and again
+# from each reset, alone and together. The top-level bench reaches only the lower ten bits.
+FRAMES_COUNT_RTL = $(patsubst rtl/%,$(RTL_DIR)/%,rtl/xcorr_pkg.sv rtl/reset_sync.sv rtl/sync_2ff.sv rtl/csr.sv)
+
+frames-count: tb/frames_count_tb.sv $(FRAMES_COUNT_RTL)
+	@mkdir -p $(CHECKS)/frames_count
+	@rm -f $(CHECKS)/frames_count/frames.log
+	printf '%s\n' $(FRAMES_COUNT_RTL) tb/frames_count_tb.sv > $(CHECKS)/frames_count/files.f
+	$(check_sim) -f $(CHECKS)/frames_count/files.f --top frames_count_tb --seed 1 > $(CHECKS)/frames_count/frames.log 2>&1 \
+	  && grep -q "^FRAMES COUNT PASS" $(CHECKS)/frames_count/frames.log \
+	  || (grep -v warning $(CHECKS)/frames_count/frames.log | tail -25; echo "frames-count: FAIL"; exit 1)
+	@grep -E "^(count (1023|1024|1025|2047|2048|2049|65535|65536|65537):|power-on|lite_rst_n|rst_n|both|after|frames sent|FRAMES COUNT)" \
+	  $(CHECKS)/frames_count/frames.log
 
 # Equivalence
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder of

@@ -215,14 +215,16 @@ Mutant survivors
 
 The sign-off mutant check judges the top-level testbench, which drives only the ports. Each mutant that
 survived it got a better test. Where no port-level test can see the change, the project's own RTL checks
-look inside (``make gate-check``, ``make bist-rtl``), and each was seen to fail on a copy of the RTL with
-that mutant applied by hand. The RTL and the draw were not changed.
+look inside (``make gate-check``, ``make bist-rtl``), and where the testbench has no time to reach it, a
+check drives the one unit alone (``make frames-count``). Each was seen to fail on a copy of the RTL with
+that mutant applied. The RTL and the draw were not changed.
 
 On the release 2.0 RTL (sign-off run S1) four mutants survive: 29 of 30 drawn over all modules and 17 of
 20 in control logic are caught. They are the ingress ``dropping_next | (beat_next != 0)`` term, bit 10 of
 ``FRAMES``, the BIST compare enable and the tracker's clock-gate enable, all in the table below. The
-sign-off configuration plants the last two as source faults (``bist_compare_never_enabled``,
-``tracker_gate_held_open``) and checks that the project's checks catch them. The rows for the lane group's
+sign-off configuration plants the last three as source faults (``frames_bit10_stuck``,
+``bist_compare_never_enabled``, ``tracker_gate_held_open``) and checks that the project's checks catch
+them. The rows for the lane group's
 clock-gate test enable, the ingress ring-bound term and the tracker's ``TRACK_START`` label and March
 element length come from release 1.0's draw.
 
@@ -261,7 +263,13 @@ element length come from release 1.0's draw.
    * - Bit 10 of ``FRAMES`` stuck at 0
      - It shows only from the 1,024th frame, at least 11.8 million cycles (one batch of 11,520 cycles a
        frame), about a minute of simulation against the bench's 40 s for all runs.
-     - None within the bench's time. The lower ten bits are checked in every run.
+     - ``make frames-count``: ``csr`` alone, with its resets and alive flags built as in the top,
+       counts frames 2 to 5 cycles apart through every power of two up to one past the 2^16 wrap,
+       then past 1,024 again after each reset alone and both together. ``FRAMES`` is read over AXI4-Lite
+       after the frames settle and also while they arrive. On a copy of the RTL with the mutant (seed 1)
+       the read after 1,024 frames returns 0, and 32 of the 69 settled reads fail. The sign-off configuration's fault
+       ``frames_bit10_stuck`` plants the mutant as source (``tests/faults/frames_bit10.patch``) and expects
+       "FRAMES COUNT FAIL".
    * - BIST compare enable in the March (the select of ``bist_check``'s MARCH arm stuck, so the
        compare is never enabled)
      - Synthesis folds the MARCH arm of ``bist_check`` into ``bist_check <= bist_request & op_read``

@@ -43,12 +43,14 @@ step scan-capture make --no-print-directory scan-capture
 step reset make --no-print-directory reset-check
 step bist make --no-print-directory bist-check
 
-# RTL checks that look inside: clock gates, the memory BIST, the tracker over the whole BEACON range and the
-# ring's allowance for holds, and the virus's switching and the east stream's pace in the bench's windows
+# RTL checks that look inside: clock gates, the memory BIST, the tracker over the whole BEACON range, the
+# ring's allowance for holds and FRAMES through its wrap, and the virus's switching and the east stream's
+# pace in the bench's windows
 step gate make --no-print-directory gate-check
 step bist-rtl make --no-print-directory bist-rtl
 step tracker-range make --no-print-directory tracker-range
 step overrun-allowance make --no-print-directory overrun-allowance
+step frames-count make --no-print-directory frames-count
 step activity make --no-print-directory activity-classes
 step frame-pacing make --no-print-directory frame-pacing
 

@@ -136,3 +136,11 @@ name = "ring_bound_short"
 patch = "tests/faults/overrun_bound.patch"
 command = "make overrun-allowance"
 says = "OVERRUN ALLOWANCE FAIL"
+
+# Bit 10 of FRAMES first rises at the 1,024th frame, which the testbench cannot reach in its time. The
+# project's FRAMES count check must catch it stuck at 0.
+[[fault]]
+name = "frames_bit10_stuck"
+patch = "tests/faults/frames_bit10.patch"
+command = "make frames-count"
+says = "FRAMES COUNT FAIL"

@@ -73,7 +73,7 @@ and constraint checks on the routed one; the floorplan and scan target check; th
 equivalence proof of the routed netlist against the RTL; scan shift and scan capture on
 the routed netlist; the four-state reset simulation; the memory BIST on the routed
 netlist and on the RTL; the clock-gate check; the tracker alone over the whole `BEACON`
-range; the ring's allowance for holds at an overrun; the power virus's switching by register class and the east stream's pace; and the
+range; the ring's allowance for holds at an overrun; the `FRAMES` counter through its wrap; the power virus's switching by register class and the east stream's pace; and the
 hand-off views with their check. It ends with `test: N passed, N failed`.
 
 `make signoff` rebuilds everything to GDS and the hand-off views, runs the whole sign-off
@@ -128,11 +128,12 @@ of the 2.0 plan is in `doc/design_review.rst` (rows DR-13 to DR-19 and R3).
 Open, and known:
 
 - Four mutants survive the sign-off command's mutant run, within its bars. One (an
-  ingress term of `s_axis_tready`) is equivalent, one (bit 10 of `FRAMES`) needs about
-  1,024 frames, far beyond the bench's time, and two (the BIST compare enable and the
-  tracker's clock-gate enable) change nothing at the ports. The sign-off configuration
-  plants those two as source faults, and `make bist-rtl` and `make gate-check` catch
-  them. `doc/design_review.rst` lists each.
+  ingress term of `s_axis_tready`) is equivalent, one (bit 10 of `FRAMES`) needs 1,024
+  frames, far beyond the bench's time, and two (the BIST compare enable and the tracker's
+  clock-gate enable) change nothing at the ports. The sign-off configuration plants the
+  last three as source faults, and `make frames-count`, `make bist-rtl` and `make
+  gate-check` catch them. `make frames-count` runs `csr` alone through the counter's
+  whole wrap. `doc/design_review.rst` lists each.
 - The project's IR script reads 1.936% under the sustained workload against the 2%
   limit. It estimates that workload at 465 mW, about twice what sign-off's power
   analysis gives for the virus, because it spreads register activity through the logic
@@ -141,10 +142,11 @@ Open, and known:
   budgets count from a register 0.12 ns later than sign-off's: the ECO's report shows the
   port setup paths 0.13 ns worse and port hold about 0.07 ns better than sign-off. Sign-off
   passes the layout with +0.026 ns of hold on such a path (`runs/flow_correlation.rst`).
-- Three checks were added after the release commit for what the locked testbench does not
+- Four checks were added after the release commit for what the locked testbench does not
   cover: the hold allowance of the ring (review DR-18, `make overrun-allowance`), the
-  frame's pace (R3-5, `make frame-pacing`) and beacon phasors far from unit length (R3-2,
-  `make tracker-range`). Each fails on a bad copy of the RTL that the testbench passes.
+  frame's pace (R3-5, `make frame-pacing`), beacon phasors far from unit length (R3-2,
+  `make tracker-range`) and `FRAMES` beyond 1,023 (the mutant survivor above, `make
+  frames-count`). Each fails on a bad copy of the RTL that the testbench passes.
 - The lane groups are placed by the timing-driven placer, which stacks them one above
   another as the plan asks; regions that held them to bands broke placement at 24 lanes
   (`runs/layout_32.rst`).
@@ -171,10 +173,11 @@ and 0.04 mm2 more in the correction unit,
 macro places, with wider store channels and corridor and no rows in the halos
 (`runs/layout_32.rst`); the virus was derived again for 32 lanes (`runs/virus_pattern.rst`).
 Runs F3 and F4 above are its sign-off (`runs/signoff_release.rst`). Later commits add
-records and documents, and three project checks that also run in CI and in `make checks`:
+records and documents, and four project checks that also run in CI and in `make checks`:
 `make tracker-range` (the tracker alone over the whole `BEACON` range, review R3-2), `make
-frame-pacing` (the east stream's pace in the testbench's activity windows, R3-5) and `make
-overrun-allowance` (the holds that the ring's spare sets absorb, DR-18).
+frame-pacing` (the east stream's pace in the testbench's activity windows, R3-5), `make
+overrun-allowance` (the holds that the ring's spare sets absorb, DR-18) and `make
+frames-count` (`FRAMES` through its wrap, for the bit 10 mutant).
 
 To rebuild it, check out `2720dbe` with the installed tools and kit, and run `make
 signoff` (about 60 minutes on 15 cores); `make views` alone builds the hand-off views in

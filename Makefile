@@ -19,7 +19,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl $(LAYOUT_HOOKS) $(SDC_FILES)
 export PLATFORM_DIR SRAM_DIR
 export DESIGN_TOP := $(DESIGN)
 
-.PHONY: all synth scan floorplan pins pdn place picture check-floorplan cts route final gds views clocks timing overflow final-picture signoff test clean FORCE
+.PHONY: all synth scan floorplan pins pdn place picture check-floorplan lane-placement lane-slack cts route final gds views clocks timing overflow final-picture signoff test clean FORCE
 all: gds views
 
 # Content hashes
@@ -95,6 +95,16 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place/$(DESIGN).def flow/settings.tcl \
 	  --start $(BUILD)/floorplan/$(DESIGN).def
 
+# Lane groups against the ring and store macros
+# Where each group's cells landed, the spread of each group and the register distances along the data flow,
+# with a picture of the groups in their own colours.
+LANE_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+  $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+lane-placement: $(BUILD)/place/$(DESIGN).odb
+	$(PYTHON) scripts/lane_placement.py $(BUILD)/place/$(DESIGN).def $(addprefix --lef ,$(LANE_LEFS)) \
+	  --picture $(BUILD)/place/lane_groups.png
+
 # Clock trees, routing and the ECO round
 $(eval $(call stage_rules,cts,place))
 $(eval $(call stage_rules,route,cts))
@@ -154,6 +164,12 @@ $$(BUILD)/views/timing_$(1)_$(2).log: $$(BUILD)/final/$$(DESIGN).odb $$(BUILD)/v
 	mv $$@.new $$@
 endef
 $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_rule,$(mode),$(corner)))))
+
+# Slack of the lane groups' data paths on the final layout, by path class
+lane-slack: $(BUILD)/final/$(DESIGN).odb $(BUILD)/views/$(DESIGN)_slow.spef scripts/lane_slack.tcl
+	LANE_DB=$(BUILD)/final/$(DESIGN).odb LANE_SPEF=$(BUILD)/views/$(DESIGN)_slow.spef \
+	  $(run_layout) scripts/lane_slack.tcl > $(BUILD)/views/lane_slack.log 2>&1 || (tail -20 $(BUILD)/views/lane_slack.log; exit 1)
+	@grep '^SLACK' $(BUILD)/views/lane_slack.log
 
 # Global-route overflow by channel and region, from the routing stage's congestion report
 overflow: $(BUILD)/route/$(DESIGN).odb

@@ -1180,6 +1180,109 @@ channel loses height.
 
 Halos of at least 20 um keep cells off macro edges outside the channels.
 
+Lane groups
+-----------
+
+The lane groups sit between a single source and a single sink. Every cycle
+port B of the eight ring macros gives one 256-bit word, which reaches the
+crossbar's pick stage at the east face of the ring column, near mid-height.
+The pick stage selects each group's channel ``i``, channel ``j`` and prefetch
+word, and one delivery register per group carries them to the group's input
+stage. The sample word therefore fans out from one point on the west side to
+all four groups. At the other end the 32 lanes' output registers converge on
+the sum collector, which walks them one a cycle into the store's
+read-modify-write and so into the 16 store macros in the north-east and
+south-east corners. The data flow wants each group as one compact block in the
+lane array between the ring column and the store, with no group lying across
+another's wires, the crossbar at the west side of the array and the collector
+at its east side near mid-height.
+
+We do not fence the groups. Inclusive regions at 24 lanes pushed other logic
+into the ring channels and left 202,648 gcells over at global routing
+(``runs/layout_32.rst``), so the timing-driven placer places the groups by
+itself. Synthesis keeps hierarchical names only on registers and clock gates.
+``make lane-placement`` (``scripts/lane_placement.py``) therefore counts a
+logic cell to a group when every register that its outputs reach belongs to
+that group. The table is its output on the placed DEF of L32-2, the release
+2.0 layout, with the groups listed from south to north. The box holds the 10%
+to 90% range of the group's cells in each axis. Own share is the group's part
+of all cell area inside that box, and the last column is the part of the
+group's cell area that lies between the ring column's east edge
+(x = 723.0 um) and the store blocks' west edge (x = 1461.6 um).
+
+=====  ======  ==============  ============  ============  =========  =============
+Group  Cells   Centroid (um)   Box x (um)    Box y (um)    Own share  In lane array
+=====  ======  ==============  ============  ============  =========  =============
+2      16,043  1118, 391       833 to 1381   195 to 588    97.2%      97.7%
+0      16,116  1205, 979       968 to 1459   781 to 1185   96.1%      87.7%
+1      16,143  1282, 1637      1050 to 1496  1325 to 1949  92.2%      86.2%
+3      16,176  696, 1884       266 to 1000   1593 to 2054  84.8%      57.2%
+=====  ======  ==============  ============  ============  =========  =============
+
+.. figure:: lane_groups.png
+
+   Lane groups of L32-2 after placement, drawn by ``scripts/lane_placement.py``
+   (``make lane-placement``) from the placed DEF. Group 0 is red, group 1 blue,
+   group 2 green and group 3 orange, the crossbar black and the sum collector
+   magenta. Other logic is light grey and the macros are mid grey. North is up.
+
+The placer did what the data flow asks for three of the groups. Groups 2, 0
+and 1 lie one above another, each as a band across the lane array, and group 0
+sits next to the crossbar (centroid 715, 1094 um). No two boxes overlap, and
+every group has over 95% of its cells in 50 um bins where it owns more than
+half of the cell area, so the groups do not interleave. Groups 0 to 2 have
+their delivery registers between the pick stage and the group, as the crossbar
+intends, so the run from the ring column to the farthest lane is split into
+two register stages.
+
+The weak point is area. The lane array has 1.463 mm2 of rows, and at the
+placed density of 64.4% it holds 0.942 mm2 of cells. The four groups alone come
+to 0.947 mm2, and the crossbar and the collector need room there as well, so
+0.17 mm2 of group logic lands outside the array. Group 3 takes the north-west
+corner above the ring column and the mouth of the top ring channel, which also
+carries ring nets. Groups 0 and 1 reach about 13% into the east logic and the
+west store channels. The collector's walk mux spreads thinly over the middle
+of the die (box 892 to 1695 um by 633 to 1529 um, own share 5%), and its
+centroid (1232, 1207 um) lies near mid-height, where groups 0 and 1 are close
+and groups 2 and 3 are not. The outline is frozen, so the array cannot be
+widened.
+
+What this costs shows in the register distances of the same run and in the
+slack of the routed L32-2 layout at the slow corner in functional mode
+(``make lane-slack``, on the slow parasitics of the views). Feed is the
+distance from the crossbar's delivery registers to the group's registers that
+they load, and drain is the distance from the group's registers to the
+collector's. Both are means, with the largest in parentheses. Product slack is
+the worst path from the group's input stage to its product registers.
+
+=====  =============  ===============  ===========  =============  ===========
+Group  Feed (um)      Drain (um)       Feed slack   Product slack  Drain slack
+=====  =============  ===============  ===========  =============  ===========
+2      220 (941)      1,051 (1,707)    3.657 ns     0.167 ns       1.893 ns
+0      107 (326)      442 (895)        3.755 ns     0.202 ns       2.410 ns
+1      367 (718)      444 (936)        2.988 ns     0.181 ns       2.684 ns
+3      188 (834)      1,200 (1,680)    3.553 ns     0.164 ns       1.617 ns
+=====  =============  ===============  ===========  =============  ===========
+
+Group 3 pays for its corner. Its delivery registers sit in the ring channels,
+612 um on average from the pick stage (up to 1,704 um), against 270 to 359 um
+for the other groups, and the worst pick-to-delivery path, on group 3's
+prefetch word, has 1.380 ns of slack. Its drain is the longest and has about
+1 ns less slack than group 1's. Every feed and drain path, and the run from
+the pick stage to the delivery registers, still keeps more than 1.3 ns,
+because each long wire has a cycle of its own. The tight lane paths are inside
+the groups, where the input stage's channel ``i`` fans out to eight
+multipliers, so they depend on the group's own spread. The most compact group,
+group 0 (box half-perimeter 895 um), has the most slack there and group 3
+(1,195 um) the least. The ECO stage's own extraction put the worst of these
+paths at 0.09 ns (``runs/layout_32.rst``), and sign-off's worst functional
+path of the layout (run F3, 0.135 ns) lies in the correction. Past the
+collector, the worst path into the store's registers has 0.312 ns.
+
+The placement therefore serves the data flow. Its one fault, group 3 in the
+north-west corner, comes from the lane array's size, and the slack that it
+costs on group 3's delivery run and drain is absorbed by the register stages.
+
 Pins
 ----
 

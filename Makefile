@@ -19,7 +19,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl $(LAYOUT_HOOKS) $(SDC_FILES)
 export PLATFORM_DIR SRAM_DIR
 export DESIGN_TOP := $(DESIGN)
 
-.PHONY: all synth scan floorplan pins pdn place picture check-floorplan lane-placement lane-slack cts route final gds views clocks timing overflow final-picture signoff test clean FORCE
+.PHONY: all synth scan floorplan pins pdn place picture check-floorplan lane-placement lane-slack cts route final gds views clocks timing stage-timing overflow final-picture signoff test clean FORCE
 all: gds views
 
 # Content hashes
@@ -109,9 +109,13 @@ lane-placement: $(BUILD)/place/$(DESIGN).odb
 $(eval $(call stage_rules,cts,place))
 $(eval $(call stage_rules,route,cts))
 
+# Every stage from the clock trees on times all modes, and routing extracts its detailed routes.
+$(BUILD)/cts/inputs.sha $(BUILD)/route/inputs.sha: flow/modes.tcl
+$(BUILD)/route/inputs.sha: flow/extract.tcl
+
 final: $(BUILD)/final/$(DESIGN).odb
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/extract.tcl flow/modes.tcl $(FLOW_COMMON) FORCE
 	$(call hash_inputs,$(LAYOUT_VERSION) $(LAYOUT_THREADS))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
@@ -170,6 +174,17 @@ lane-slack: $(BUILD)/final/$(DESIGN).odb $(BUILD)/views/$(DESIGN)_slow.spef scri
 	LANE_DB=$(BUILD)/final/$(DESIGN).odb LANE_SPEF=$(BUILD)/views/$(DESIGN)_slow.spef \
 	  $(run_layout) scripts/lane_slack.tcl > $(BUILD)/views/lane_slack.log 2>&1 || (tail -20 $(BUILD)/views/lane_slack.log; exit 1)
 	@grep '^SLACK' $(BUILD)/views/lane_slack.log
+
+# Stage timing against sign-off
+# Each stage from the clock trees on writes its worst setup and hold slack by mode and corner, over all paths and
+# over the port paths, as its own timer sees them. The table sets them beside sign-off's timing of the finished
+# layout (its timing folder beside SIGNOFF_REPORT) and fails where a routed stage differs by over 30 ps.
+STAGE_TIMING := $(BUILD)/cts/timing.rpt $(BUILD)/route/timing_global_route.rpt $(BUILD)/route/timing.rpt \
+  $(BUILD)/final/timing_start.rpt $(BUILD)/final/timing_eco.rpt $(BUILD)/final/timing.rpt
+
+stage-timing: $(BUILD)/final/$(DESIGN).odb scripts/stage_timing_table.py
+	$(PYTHON) scripts/stage_timing_table.py $(STAGE_TIMING) --signoff $(dir $(SIGNOFF_REPORT))timing \
+	  --routed eco final
 
 # Global-route overflow by channel and region, from the routing stage's congestion report
 overflow: $(BUILD)/route/$(DESIGN).odb

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/load.tcl
+source flow/modes.tcl
 
 set dir $::env(STAGE_DIR)
 set block [ord::get_db_block]
@@ -292,14 +293,10 @@ while {$core_mean - $lite_mean > $lite_clock_match / 2 && $added < 24} {
 puts [format "cts: lite_clk root delayed by %d buffers, mean insertion %.3f ns against %.3f ns on clk" $added $lite_mean $core_mean]
 
 # Constraints behind the tree
-# Port budgets count from the mean clock arrival, which exists only now.
+# Port budgets count from the mean clock arrival, which exists only now, and is read on the estimated wires.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-# scan_en is freed here so that the scan shift paths, which the functional constraints hold off, get their
-# hold repair too. The shift mode times them at 25 MHz, and hold does not depend on the period.
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+read_constraints
 
 # Repair
 repair_design
@@ -307,10 +304,10 @@ repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
-set_case_analysis 0 [get_ports scan_en]
 
 # Reports
 estimate_parasitics -placement
+timing_summary cts $dir/timing.rpt
 report_clock_latency -digits 3 > $dir/latency.rpt
 report_clock_skew -digits 3 > $dir/skew.rpt
 report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} -digits 3 > $dir/setup_paths.rpt

@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 source flow/settings.tcl
 source flow/load.tcl
+source flow/modes.tcl
 source flow/extract.tcl
 
 set dir $::env(STAGE_DIR)
@@ -10,28 +11,14 @@ set platform $::env(PLATFORM_DIR)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Shift mode beside the functional one
-# The functional constraints hold scan_en at zero, so its paths to the scan flip-flops are timed only in
-# shift mode. There the enable counts from the mean clock arrival and reaches some flip-flops whose clocks come
-# later, and those paths need hold repair like any other.
-read_sdc -mode shift constraints/xcorr_shift.sdc
-set_mode shift
-set_propagated_clock [all_clocks]
-define_scene shift_slow -mode shift \
-  -liberty {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C}
-define_scene shift_fast -mode shift \
-  -liberty {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C}
-set_mode func
-
 # Timing on extracted wires
 # Repairs see the slow corner's capacitance and the kit's via resistance, as sign-off reads them.
 kit_via_resistance
 set rules $dir/slow.rules
 scaled_rules $platform/rcx_patterns.rules [dict get $capacitance_scale slow] $rules
 extract_parasitics -for_timing -ext_model_file $rules
-report_worst_slack -max -digits 3 > $dir/before.rpt
-report_worst_slack -min -digits 3 >> $dir/before.rpt
-report_tns -max -digits 3 >> $dir/before.rpt
+read_constraints
+timing_summary eco_start $dir/timing_start.rpt
 
 # Clock-pin slew
 # Routed clock wires can come out longer than the tree's estimate. A clock net whose loads see slow edges gets
@@ -91,6 +78,9 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+extract_parasitics -for_timing -ext_model_file $rules
+timing_summary eco $dir/timing_eco.rpt
+
 # Checks
 check_antennas -report_file $dir/antenna.rpt
 drt::check_drc -output_file $dir/drc_check.rpt
@@ -101,9 +91,9 @@ save_stage
 # Reports
 # Each corner with its own parasitics, as sign-off reads them
 corner_spef $platform/rcx_patterns.rules $dir {slow fast}
-read_corner_spef $dir {slow fast}
-read_spef -corner shift_slow $dir/slow.spef
-read_spef -corner shift_fast $dir/fast.spef
+read_scene_spef $dir
+read_constraints
+timing_summary final $dir/timing.rpt
 report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} -digits 3 > $dir/setup_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -digits 3 > $dir/hold_paths.rpt
 report_checks -path_delay min -scenes shift_fast -group_path_count 20 -digits 3 > $dir/shift_hold_paths.rpt
@@ -111,7 +101,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/elec
 report_worst_slack -max -digits 3 > $dir/summary.rpt
 report_tns -max -digits 3 >> $dir/summary.rpt
 report_worst_slack -min -digits 3 >> $dir/summary.rpt
-foreach corner {slow fast shift_slow shift_fast} {
+foreach corner [concat {*}[lmap mode [dict keys $mode_sdc] {mode_scenes $mode}]] {
   set summary [open $dir/summary.rpt a]
   puts $summary "corner $corner"
   close $summary

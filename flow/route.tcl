@@ -3,6 +3,8 @@
 set ::clock_tree_built 1
 source flow/settings.tcl
 source flow/load.tcl
+source flow/modes.tcl
+source flow/extract.tcl
 
 set dir $::env(STAGE_DIR)
 set_propagated_clock [all_clocks]
@@ -23,6 +25,7 @@ if {[file exists $dir/congestion.rpt] && [file size $dir/congestion.rpt] > 0} {
 # Repair on global routes
 # Only the nets that the repair touches are routed again.
 estimate_parasitics -global_routing
+read_constraints
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
@@ -37,6 +40,9 @@ if {[file exists $dir/congestion.rpt] && [file size $dir/congestion.rpt] > 0} {
 # The router writes no report for a route without congestion. An empty one is left in its place, so that the
 # overflow report reads zero from it rather than fail on a missing file.
 close [open $dir/congestion.rpt a]
+
+estimate_parasitics -global_routing
+timing_summary global_route $dir/timing_global_route.rpt
 
 # Antennas
 repair_antennas sg13g2_antennanp -ratio_margin 30
@@ -56,4 +62,13 @@ check_placement
 check_antennas -report_file $dir/antenna.rpt
 drt::check_drc -output_file $dir/drc_check.rpt
 
+# The database is written ahead of extraction, which drops the router's patches.
 save_stage
+
+# Timing on the detailed routes
+# Each corner with its own parasitics, as sign-off reads them
+set platform $::env(PLATFORM_DIR)
+corner_spef $platform/rcx_patterns.rules $dir {slow fast}
+read_scene_spef $dir
+read_constraints
+timing_summary detailed_route $dir/timing.rpt

@@ -141,3 +141,104 @@ The layout's own stages read the SDC the same way, before the parasitics that th
 report times the port paths against the later pin: 0.006 ns of setup on ``s_axis_tvalid`` where sign-off
 reads 0.135 ns or more, and port hold about 0.07 ns better than sign-off's. The layout was not changed for
 this, because sign-off passes it with +0.026 ns of hold on that path. It stays open.
+
+Release 2.1: constraints after parasitics
+-----------------------------------------
+
+The port budgets count from the register clock pin nearest the mean clock arrival, which the SDC picks
+from the arrivals at hand when it is read (``at_mean_arrival``). On the 2.0 layout the routing and ECO
+stages read the SDC when they loaded the database, before any parasitics, and the ECO's tables read the
+SPEF after that, so the ECO reported ``s_axis_tvalid`` at +0.006 ns and the fast hold at +0.039 ns where
+sign-off read +0.189 ns on its worst port setup path and +0.026 ns on hold (run F3).
+
+Every stage that times a built tree now times all three modes at both corners (``flow/modes.tcl``) and
+reads each mode's constraints again once its own parasitics are in place and before any repair: the clock
+tree stage after its placement estimate, routing after the global-route estimate and again on the
+extraction of its detailed routes, and the ECO after its first extraction and again on each corner's
+SPEF. The constraints read at load are replaced, not added to: on one database the port slack moves as
+a whole to the new reference. Each stage writes its worst setup and hold slack by mode and corner, over
+all paths and over the port paths (inputs and outputs with a budget), and ``make stage-timing``
+(``scripts/stage_timing_table.py``) sets them beside sign-off's timing tables of the finished layout.
+
+The same 2.0 database, timed with the constraints read before and after the parasitics
+(``scripts/constraint_order.tcl``), against sign-off run F3. "Views" reads the views' SPEF from
+OpenROAD's extractor, as sign-off does, and "ECO" the layout tool's own extraction, as the ECO does.
+Differences from sign-off in ns, in ``func`` (``bist`` reads the same):
+
+=======  ======  ==========  ===========  ===========  ==========  ==========
+Timer    Corner  SDC read    Setup        Hold         Port setup  Port hold
+=======  ======  ==========  ===========  ===========  ==========  ==========
+Views    slow    before      0.000        -0.100       +0.136      -0.124
+Views    slow    after       0.000        +0.002       +0.001      -0.001
+Views    fast    before      +0.074       -0.068       +0.074      -0.068
+Views    fast    after       -0.005       +0.004       -0.005      +0.004
+ECO      slow    before      -0.086       -0.096       +0.117      -0.120
+ECO      slow    after       -0.086       +0.011       -0.025      +0.009
+ECO      fast    before      +0.077       -0.065       +0.077      -0.065
+ECO      fast    after       -0.005       +0.009       -0.005      +0.009
+=======  ======  ==========  ===========  ===========  ==========  ==========
+
+With the constraints read after the parasitics, a session holding every mode and both corners agrees with
+sign-off within 6 ps on the views' SPEF, although it picks one reference pin for both corners where
+sign-off picks one a corner (``u_vis_store.macro_ren[14]``, 3.405 ns midway at the slow corner, against
+sign-off's 3.393 ns). What is left in the ECO's rows is the extractor. The layout tool's extractor gives
+short nets more capacitance than OpenROAD's (median +15% on nets under 2 fF, +2% from 10 to 30 fF and
+none above, over the 143,528 nets of the 2.0 layout), so a long setup path through many small nets reads
+about 1.5% slow: the correction path ``s1_data[59]`` to ``im_high[34]`` reads +0.049 ns against
+sign-off's +0.135 ns, with every cell 1 to 4 ps slower. That errs on the safe side for setup. On short
+hold paths it shifts launch and capture alike and left 9 ps.
+
+Layout L21-1 is the 2.0 placement taken through the changed stages (commit ``1c0a0b8``). Its stages
+against sign-off's slack check on the same layout (run T21, ``signoff run --only slack``), in ns with the
+difference in parentheses. ``bist`` reads as ``func``:
+
+==============  =====  ======  ================  ===============  ================  ===============
+Stage           Mode   Corner  Setup             Hold             Port setup        Port hold
+==============  =====  ======  ================  ===============  ================  ===============
+Sign-off        func   slow    +0.081            +0.169           +0.081            +0.169
+Sign-off        func   fast    +1.308            +0.041           +1.308            +0.041
+Sign-off        shift  slow    +1.315            +0.169           +9.413            +0.169
+Sign-off        shift  fast    +4.469            +0.041           +12.974           +0.041
+Clock tree      func   slow    -0.157 (-0.238)   +0.187 (+0.018)  -0.157 (-0.238)   +0.198 (+0.029)
+Clock tree      func   fast    +1.209 (-0.099)   +0.050 (+0.009)  +1.209 (-0.099)   +0.052 (+0.011)
+Global route    func   slow    +0.175 (+0.094)   +0.196 (+0.027)  +0.175 (+0.094)   +0.196 (+0.027)
+Global route    func   fast    +1.307 (-0.001)   +0.052 (+0.011)  +1.307 (-0.001)   +0.052 (+0.011)
+Detailed route  func   slow    +0.003 (-0.078)   +0.186 (+0.017)  +0.098 (+0.017)   +0.186 (+0.017)
+Detailed route  func   fast    +1.328 (+0.020)   +0.047 (+0.006)  +1.328 (+0.020)   +0.047 (+0.006)
+ECO start       func   slow    +0.003 (-0.078)   +0.186 (+0.017)  +0.097 (+0.016)   +0.186 (+0.017)
+ECO start       func   fast    +1.317 (+0.009)   +0.045 (+0.004)  +1.317 (+0.009)   +0.045 (+0.004)
+ECO             func   slow    +0.081 (0.000)    +0.175 (+0.006)  +0.081 (0.000)    +0.175 (+0.006)
+ECO             func   fast    +1.302 (-0.006)   +0.040 (-0.001)  +1.302 (-0.006)   +0.040 (-0.001)
+ECO             shift  slow    +1.295 (-0.020)   +0.175 (+0.006)  +9.337 (-0.076)   +0.175 (+0.006)
+ECO             shift  fast    +4.361 (-0.108)   +0.040 (-0.001)  +12.969 (-0.005)  +0.040 (-0.001)
+Final           func   slow    +0.066 (-0.015)   +0.175 (+0.006)  +0.066 (-0.015)   +0.175 (+0.006)
+Final           func   fast    +1.306 (-0.002)   +0.042 (+0.001)  +1.306 (-0.002)   +0.042 (+0.001)
+Final           shift  slow    +1.295 (-0.020)   +0.175 (+0.006)  +9.322 (-0.091)   +0.175 (+0.006)
+Final           shift  fast    +4.465 (-0.004)   +0.042 (+0.001)  +12.973 (-0.001)  +0.042 (+0.001)
+==============  =====  ======  ================  ===============  ================  ===============
+
+"ECO" is the ECO's own extraction after its repair (slow capacitance at both corners, as it repairs) and
+"Final" the ECO's tables on each corner's SPEF. Both agree with sign-off within 15 ps on every figure under
+1 ns, port paths included, and the detailed-route stage within 20 ps on its port paths. The larger
+differences lie on shift-mode slacks of 1.3 to 13 ns, where the extractor's 1% on long paths shows. The
+earlier stages also differ by what the later repairs change: the clock tree stage ends 0.16 ns short of
+setup on estimated wires, global-route repair takes it to +0.175 ns, and the ECO takes the detailed
+route's +0.003 ns (its own extraction) to +0.081 ns. Stages time only the slow and fast corners, so no stage row exists for the typical corner,
+which sign-off times too.
+
+Port paths after the ECO
+------------------------
+
+========================  ================  ==============  ==================  ===============
+Layout                    ECO port setup    ECO hold        Sign-off setup      Sign-off hold
+========================  ================  ==============  ==================  ===============
+2.0 (L32-2, run F3)       +0.006            +0.039          +0.189 (ports)      +0.026
+2.1 (L21-1, run T21)      +0.081            +0.040          +0.081              +0.041
+========================  ================  ==============  ==================  ===============
+
+The ECO's setup repair aims 0.05 ns above zero (``routed_setup_margin``) and now does so on the true
+reference: the worst path of L21-1 is a port path into ingress, at +0.081 ns at sign-off, where 2.0
+left its ports 0.189 ns clear and its worst path in the correction at +0.135 ns. The ECO's hold repair has
+no margin of its own, and its view of hold is within 1 ps of sign-off's, so the +0.041 ns at sign-off is
+what the 0.05 ns hold margin of the clock tree and global-route repairs left after routing. On 2.0 the ECO
+read its port hold 0.013 ns better than sign-off (+0.039 against +0.026).

@@ -63,3 +63,6 @@ L32-2,0d8cf5a; lane group input stage,ECO on routed layout,0.006,0.000,0.039,0,0
 S1,0d8cf5a layout (L32-2) snapshot; whole sign-off run,whole sign-off,0.135 (func) 0.603 (shift),0.000,0.026,0,0,2016060
 F3,2720dbe clean checkout; make signoff with --record; layout identical to L32-2,whole sign-off and own checks,0.135 (func) 0.603 (shift),0.000,0.026,0,0,2016060
 F4,2720dbe clean checkout after F3; signoff run --release,release sign-off,0.135 (func) 0.603 (shift),0.000,0.026,0,0,2016060
+O20,2720dbe layout (L32-2) snapshot; constraints read before and after parasitics on the same database (scripts/constraint_order.tcl),timing only,0.135 (views after) 0.049 (ECO extraction),0.000,0.030 (views after) -0.042 (views before),0,0,2016060
+L21-1,1c0a0b8; every tree stage re-reads each mode's constraints after its parasitics,ECO on routed layout,0.066 (flow) 0.081 (ECO view),0.000,0.042,0,0,1992667
+T21,1c0a0b8 layout L21-1; signoff run --only slack,sign-off slack,0.081 (func) 1.315 (shift),0.000,0.041,0,0,1992667

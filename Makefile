@@ -19,7 +19,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl $(LAYOUT_HOOKS) $(SDC_FILES)
 export PLATFORM_DIR SRAM_DIR
 export DESIGN_TOP := $(DESIGN)
 
-.PHONY: all synth scan floorplan pins pdn place picture check-floorplan lane-placement lane-slack cts route final gds views clocks timing stage-timing overflow final-picture signoff test clean FORCE
+.PHONY: all synth scan floorplan pins pdn place picture check-floorplan lane-placement lane-slack cts route final gds views clocks timing stage-timing overflow final-picture signoff drc-full test clean FORCE
 all: gds views
 
 # Content hashes
@@ -209,6 +209,13 @@ signoff: gds views final-picture
 	for target in clocks timing check-views checks check-floorplan; do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
+
+# The kit's whole DRC deck
+# The extra rules run on one core each and take over an hour at this size, so they run once a release,
+# outside CI and make signoff. The check is the sign-off command's drc, on a configuration of its own that
+# turns the extra rules on. Density is left to the chip, which fills the block's area.
+drc-full: gds
+	signoff run signoff/xcorr_drc.toml --only drc --out build/signoff/xcorr-drc -j $(LAYOUT_THREADS)
 
 # Tests
 # CI runs this: model tests, the bench through the sign-off command, the flow to placement and its checks.

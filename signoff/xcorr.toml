@@ -100,7 +100,8 @@ to_ns = 160541
 
 # Decks
 # Over 10,000 cells a release runs the kit's main DRC rules without the extra ones, and so do we: the extra
-# rules run on one core and take over an hour at this size.
+# rules run on one core and take over an hour at this size. make drc-full runs them once a release, with
+# signoff/xcorr_drc.toml.
 [decks]
 extra_rules = false
 

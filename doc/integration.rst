@@ -89,6 +89,17 @@ the 16 um gaps between the TopMetal2 straps must also keep 5 um from each strap
 (rule TM2.bR), which leaves room for two wires a gap at most. A chip net that
 must cross the block therefore goes round it.
 
+Design rules and fill
+---------------------
+
+The block's GDS passes the kit's main and extra DRC rules with no waiver
+(``make drc-full``, the sign-off command's drc with the extra rules on). It
+holds no fill, and the kit's density rules were not run on it. The chip fills
+the block's area together with its own and checks density on the whole chip.
+Fill over the block must keep the kit's spacing to the block's own wires and
+straps, so the chip's fill step reads the block's GDS rather than the
+abstract, which blocks every layer.
+
 Streams
 =======
 

@@ -66,3 +66,5 @@ F4,2720dbe clean checkout after F3; signoff run --release,release sign-off,0.135
 O20,2720dbe layout (L32-2) snapshot; constraints read before and after parasitics on the same database (scripts/constraint_order.tcl),timing only,0.135 (views after) 0.049 (ECO extraction),0.000,0.030 (views after) -0.042 (views before),0,0,2016060
 L21-1,1c0a0b8; every tree stage re-reads each mode's constraints after its parasitics,ECO on routed layout,0.066 (flow) 0.081 (ECO view),0.000,0.042,0,0,1992667
 T21,1c0a0b8 layout L21-1; signoff run --only slack,sign-off slack,0.081 (func) 1.315 (shift),0.000,0.041,0,0,1992667
+D20,2720dbe layout (L32-2) snapshot; make drc-full (kit's main and extra DRC rules),drc with extra rules,not run,not run,not run,not run,0,2016060
+D21,1c0a0b8 layout (L21-1) snapshot; make drc-full (kit's main and extra DRC rules),drc with extra rules,not run,not run,not run,not run,0,1992667

@@ -17,6 +17,7 @@ activity_args_random := +test=virus +case=random
 activity_args_workload := +test=workload
 
 activity_ns = $$(awk 'BEGIN { printf "%.3f", $(1) * $(ACTIVITY_PERIOD_NS) }')
+activity_ps = $$(awk 'BEGIN { printf "%.0f", ($(1)) * $(ACTIVITY_PERIOD_NS) * 1000 }')
 
 .PHONY: activity-classes frame-pacing
 

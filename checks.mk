@@ -20,9 +20,10 @@ LAYOUT_NETLIST := $(CHECKS)/netlist/$(LAYOUT_STAGE).v
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 SYNTH_STAGES ?= $(BUILD)/synth/stages
 
-.PHONY: checks gate-check bist-rtl tracker-range scan-check scan-capture reset-check bist-check equiv-check ir-sustained tm2-check \
-  activity-classes layout-stage overrun-allowance frames-count
-checks: gate-check bist-rtl tracker-range overrun-allowance frames-count scan-check scan-capture reset-check bist-check equiv-check activity-classes frame-pacing ir-sustained tm2-check
+.PHONY: power-inputs checks gate-check bist-rtl tracker-range scan-check scan-capture reset-check bist-check equiv-check \
+  ir-sustained ir-simulated tm2-check activity-classes layout-stage overrun-allowance frames-count
+checks: gate-check bist-rtl tracker-range overrun-allowance frames-count scan-check scan-capture reset-check bist-check equiv-check \
+  activity-classes frame-pacing ir-sustained ir-simulated tm2-check
 
 # The checks read the flow's results as they stand and never rebuild them.
 layout-stage:
@@ -230,6 +231,48 @@ ir-sustained: layout-stage $(CHECKS)/activity/workload.vcd $(CHECKS)/activity/vi
 	$(PYTHON) scripts/ir_sustained.py $(LAYOUT_DEF) $(CHECKS)/activity/workload.vcd --virus-vcd $(CHECKS)/activity/virus.vcd \
 	  --signoff-power-mw $$($(PYTHON) -c "import json, sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" $(SIGNOFF_REPORT)) \
 	  --out $(CHECKS)/ir/$(LAYOUT_STAGE)
+
+# Static IR drop on simulated activity
+# The routed netlist runs the sustained workload and the virus in the testbench, each twice with the same seed:
+# once whole, where it must pass the bench's own checks, and once up to the end of its activity window, where
+# every net's toggles are counted from the window's start. Power then comes from the simulated toggles of every
+# pin, clock pins included, on the typical parasitics of the views, and the propagated estimate of the same
+# windows is reported beside it. The target fails on a rail over 2% under the sustained workload or at 1.25
+# times the simulated virus power, and where fewer than 95% of the pins take their simulated activity.
+POWER_SIM := $(CHECKS)/power_sim
+POWER_NETLIST := $(BUILD)/views/$(DESIGN).v
+POWER_SPEF := $(BUILD)/views/$(DESIGN)_typical.spef
+POWER_DEF := $(BUILD)/final/$(DESIGN).def
+
+power-inputs: layout-stage
+	@for file in $(POWER_DEF) $(POWER_NETLIST) $(POWER_SPEF); do test -f $$file \
+	  || { echo "ir-simulated: no $$file, which needs the final layout and its views"; exit 1; }; done
+
+$(POWER_SIM)/files.f: power-inputs
+	@mkdir -p $(@D)
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(RTL_PACKAGE) $(POWER_NETLIST) tb/xcorr_tb.sv > $@
+
+$(POWER_SIM)/%.log: $(POWER_SIM)/files.f tb/xcorr_tb.sv tests/cases/%/sets.hex
+	$(check_sim) -f $< --top xcorr_tb --seed 1 $(activity_args_$*) +period_ns=$(ACTIVITY_PERIOD_NS) > $@.run 2>&1 \
+	  || (tail -20 $@.run; exit 1)
+	@grep -q "^BENCH PASS" $@.run || (tail -20 $@.run; echo "the $* run of the routed netlist failed its own checks"; exit 1)
+	@mv $@.run $@
+
+$(POWER_SIM)/%.saif: $(POWER_SIM)/files.f tb/xcorr_tb.sv tests/cases/%/sets.hex
+	@rm -f $@
+	$(check_sim) -f $< --top xcorr_tb --seed 1 $(activity_args_$*) +period_ns=$(ACTIVITY_PERIOD_NS) \
+	  $(call check_sim_window,$@,xcorr_tb.dut,$(call activity_ps,$(activity_start_$*)),$(call activity_ps,$(activity_start_$*) + $(ACTIVITY_CYCLES))) \
+	  > $(@:.saif=_window.log) 2>&1 || test $$? -eq $(check_sim_window_stopped)
+	@! grep -E "^BENCH FAIL|error" $(@:.saif=_window.log) || (rm -f $@; exit 1)
+	@test -s $@ || (tail -20 $(@:.saif=_window.log); echo "the $* window run wrote no activity"; exit 1)
+
+ir-simulated: power-inputs $(foreach run,workload virus,$(POWER_SIM)/$(run).log $(POWER_SIM)/$(run).saif $(CHECKS)/activity/$(run).vcd) \
+  scripts/ir_simulated.py scripts/ir_simulated.tcl scripts/pin_activity.py
+	$(PYTHON) scripts/ir_simulated.py --def $(POWER_DEF) --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) \
+	  --sustained-saif $(POWER_SIM)/workload.saif --sustained-vcd $(CHECKS)/activity/workload.vcd \
+	  --virus-saif $(POWER_SIM)/virus.saif --virus-vcd $(CHECKS)/activity/virus.vcd \
+	  --window-ps $(call activity_ps,$(ACTIVITY_CYCLES)) --period-ps $(call activity_ps,1) \
+	  $(if $(wildcard $(SIGNOFF_REPORT)),--signoff-report $(SIGNOFF_REPORT)) --out $(CHECKS)/ir_simulated
 
 # TopMetal2 spacing
 # The DEF of the last layout, and the GDS once it exists.

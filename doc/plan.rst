@@ -195,6 +195,26 @@ lane pipeline hands its sums over a fixed number of cycles earlier, which
 the collector's schedule absorbs. The tracker's update is still complete
 before the next drain.
 
+Release 2.1
+-----------
+
+Release 2.1 keeps the 2.0 RTL, testbench, outline, macros, grid and limits,
+and changes only the flow and the project's own measurements.
+
+* Every layout stage from the clock trees on times the three modes at the
+  slow and fast corners and reads each mode's constraints again once its own
+  parasitics are in place, before any repair. The port budgets then count
+  from the register that sign-off picks (``runs/flow_correlation.rst``).
+* The kit's extra DRC rules run once a release through the sign-off
+  command's drc check (``make drc-full``, ``runs/drc_extra.rst``). Density
+  stays with the chip, which fills.
+* Both IR figures rest on simulated activity of the routed netlist
+  (``make ir-simulated``, ``runs/ir_power.rst``), with the old propagated
+  estimate kept as a bound. The virus must remain the heavier load.
+* The ``FRAMES`` counter is checked through its whole wrap
+  (``make frames-count``), and the placement of the lane groups is shown
+  against the data flow in the floorplan section below.
+
 Ring depth and back-pressure
 ----------------------------
 

@@ -68,3 +68,6 @@ L21-1,1c0a0b8; every tree stage re-reads each mode's constraints after its paras
 T21,1c0a0b8 layout L21-1; signoff run --only slack,sign-off slack,0.081 (func) 1.315 (shift),0.000,0.041,0,0,1992667
 D20,2720dbe layout (L32-2) snapshot; make drc-full (kit's main and extra DRC rules),drc with extra rules,not run,not run,not run,not run,0,2016060
 D21,1c0a0b8 layout (L21-1) snapshot; make drc-full (kit's main and extra DRC rules),drc with extra rules,not run,not run,not run,not run,0,1992667
+M21,4c0da50 tree; make frames-count on the RTL and on the bit-10 mutant; signoff run --only faults,faults (5 of 5),not run,not run,not run,not run,not run,not run
+P20,2720dbe layout (L32-2) snapshot; make ir-simulated (routed netlist simulated in the power windows),IR on simulated power,not run,not run,not run,not run,not run,2016060
+LP20,2720dbe layout (L32-2) placed DEF; make lane-placement and make lane-slack,placement report,0.164 (group input to products),not run,not run,not run,not run,2016060

@@ -237,7 +237,8 @@ Layout                    ECO port setup    ECO hold        Sign-off setup      
 ========================  ================  ==============  ==================  ===============
 
 The ECO's setup repair aims 0.05 ns above zero (``routed_setup_margin``) and now does so on the true
-reference: the worst path of L21-1 is a port path into ingress, at +0.081 ns at sign-off, where 2.0
+reference: the worst path of L21-1 is a port path, ``m_axis_tready`` into the correction unit's output
+slice, at +0.081 ns at sign-off, where 2.0
 left its ports 0.189 ns clear and its worst path in the correction at +0.135 ns. The ECO's hold repair has
 no margin of its own, and its view of hold is within 1 ps of sign-off's, so the +0.041 ns at sign-off is
 what the 0.05 ns hold margin of the clock tree and global-route repairs left after routing. On 2.0 the ECO

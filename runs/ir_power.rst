@@ -245,4 +245,33 @@ What failed or went unchecked
   (``BENCH FAIL`` at cycle 7,097, in the whole run and in the window run), a SAIF with every eighth net
   deleted (87.52% of the pins, under 95%), a SAIF of another window, and a limit lowered to 0.6%, which the
   virus rows then exceed.
-* Only the F3 layout was run. The README's IR rows still quote the propagated figures.
+* The figures above are those of the 2.0 layout. The 2.1 layout follows below.
+
+Release 2.1 layout
+~~~~~~~~~~~~~~~~~~
+
+Run F5 (``make signoff`` on a clean checkout of ``870c34a``, layout L21-1) ran ``make ir-simulated`` with
+its own sign-off report. The placement is 2.0's, and only the clock trees, routing and ECO changed, so the
+figures moved little::
+
+    group          sim sustained  sim virus sign-off virus prop sustained prop virus
+    Sequential              92.6       95.2           94.8          189.9      195.6
+    Combinational           49.5       52.2           52.2          248.5      256.7
+    Clock                   31.2       31.2           30.9           31.2       31.2
+    Macro                   36.8       38.2           38.3           51.1       52.5
+    Total                  210.1      216.8          216.3          520.7      535.9
+
+    run          rail  power mW  drop mV  drop % limit %  worst point
+    sustained    VDD      210.1     6.29   0.525    2.00  (993, 964) um, west, rebuffer29703
+    sustained    VSS      210.1     6.41   0.534    2.00  (982, 968) um, west, _166101_
+    virus x1.25  VDD      271.0     8.06   0.671    2.00  (993, 964) um, west, rebuffer29703
+    virus x1.25  VSS      271.0     8.22   0.685    2.00  (982, 968) um, west, _166101_
+    simulated power, virus less sustained workload: +6.7 mW (Sequential +2.7, Combinational +2.7,
+    Clock +0.0, Macro +1.3), so the virus is the heavier load
+    ir-simulated: PASS
+
+The timer took the simulated rate on 98.38% of the pins for the sustained run and 99.58% for the virus.
+Sign-off's own IR check read 0.546% (6.55 mV) at 216.3 mW. The propagated bound of ``make ir-sustained``
+read 1.829% (``VDD``) and 1.932% (``VSS``) at 466.0 mW for the sustained workload. The maps in ``doc/ir``
+are those of F5: ``ir_sim_*`` from simulated power, ``ir_sustained_*`` and ``ir_virus_*`` from the
+propagated bound.

@@ -71,3 +71,4 @@ D21,1c0a0b8 layout (L21-1) snapshot; make drc-full (kit's main and extra DRC rul
 M21,4c0da50 tree; make frames-count on the RTL and on the bit-10 mutant; signoff run --only faults,faults (5 of 5),not run,not run,not run,not run,not run,not run
 P20,2720dbe layout (L32-2) snapshot; make ir-simulated (routed netlist simulated in the power windows),IR on simulated power,not run,not run,not run,not run,not run,2016060
 LP20,2720dbe layout (L32-2) placed DEF; make lane-placement and make lane-slack,placement report,0.164 (group input to products),not run,not run,not run,not run,2016060
+F5,870c34a clean checkout; make signoff with --record; layout identical to L21-1,whole sign-off and own checks,0.081 (func) 1.315 (shift),0.000,0.041,0,0,1992667

@@ -2,18 +2,18 @@ name,figure,value
 xcorr,bench_lanes,32
 xcorr,bench_sustained_cycles,28800
 xcorr,bench_sustained_sets,480
-xcorr,cell_area_um2,2.01606e+06
+xcorr,cell_area_um2,1.99267e+06
 xcorr,core_area_um2,6.49372e+06
 xcorr,die_area_um2,6.72126e+06
-xcorr,excepted_endpoints,4378
+xcorr,excepted_endpoints,4372
 xcorr,exceptions,7
-xcorr,hold_slack_ns,0.026179
+xcorr,hold_slack_ns,0.041144
 xcorr,lane_cycles_per_set,1920
 xcorr,max_delays_ns,6.6665
 xcorr,period_ns,6.6665
-xcorr,power_mw,217.033
+xcorr,power_mw,216.284
 xcorr,set_cycles,60
-xcorr,setup_slack_ns,0.135476
+xcorr,setup_slack_ns,0.081101
 xcorr,synth_cells,117006
-xcorr,timed_endpoints,107327
-xcorr,wire_length_um,9.14605e+06
+xcorr,timed_endpoints,107324
+xcorr,wire_length_um,9.112e+06

@@ -8,9 +8,9 @@ Metal5 over the SRAM macros, TopMetal1 and TopMetal2. The chip sees two
 clocks, two resets, the two streams and the register interface of the
 interface specification, a few test ports, and ten supply taps on TopMetal2.
 
-The figures below come from the release 2.0 layout of commit 0d8cf5a. The
-slacks, power and IR drop are those of its sign-off run S1. The clock figures
-come from ``make clocks`` on the same layout, and the port figures from its
+The figures below come from the release 2.1 layout of commit 870c34a. The
+slacks, power and IR drop are those of its sign-off run F5. The clock figures
+come from ``make clocks`` in the same run, and the port figures from its
 views, both with the parasitics of the views, which are extracted once and
 scaled by corner as sign-off scales them.
 
@@ -136,14 +136,13 @@ to the insertion delay of the ``clk`` tree, so their registers stay aligned as
 well.
 
 Any skew between the two pins comes straight off the slack of the paths between
-the domains. In sign-off run S1 the least hold slacks of the register paths
-between them are 0.10 ns from ``clk`` to ``lite_clk`` and 0.23 ns from
-``lite_clk`` to ``clk``, both at the fast corner. Setup at the slow corner
-leaves 1.97 ns from ``clk`` to ``lite_clk`` and at least 0.30 ns from
-``lite_clk`` to ``clk``. The last is a bound, because the slack table keeps
-only the worst path of each endpoint, and at every ``clk`` flip-flop that
-``lite_clk`` reaches that path starts in ``clk``. So ``lite_clk`` may reach its
-pin at most 0.10 ns after ``clk`` and at most 0.23 ns before it.
+the domains. On this layout the least hold slacks of the register paths between
+them are 0.18 ns from ``clk`` to ``lite_clk`` and 0.24 ns from ``lite_clk`` to
+``clk``, both at the fast corner. Setup at the slow corner leaves 1.69 ns from
+``clk`` to ``lite_clk`` and 0.58 ns from ``lite_clk`` to ``clk``. These come from
+the timer on the views' parasitics with one corner loaded, as ``make timing``
+reads them, which agrees with sign-off within 4 ps in run F5. So ``lite_clk``
+may reach its pin at most 0.18 ns after ``clk`` and at most 0.24 ns before it.
 
 Insertion delay
 ---------------
@@ -156,17 +155,17 @@ The clock figures of this layout (``make clocks``, functional mode) are:
 ========  ==========================  ==========================  ================
 Corner    ``clk`` mean (min to max)   ``lite_clk`` mean           Difference
 ========  ==========================  ==========================  ================
-slow      3.564 (3.269 to 3.946) ns   3.497 ns                    0.067 ns
-typical   2.274 (2.060 to 2.554) ns   2.195 ns                    0.079 ns
-fast      1.551 (1.391 to 1.767) ns   1.489 ns                    0.062 ns
+slow      3.607 (3.334 to 3.959) ns   3.534 ns                    0.072 ns
+typical   2.306 (2.130 to 2.554) ns   2.216 ns                    0.090 ns
+fast      1.577 (1.450 to 1.767) ns   1.501 ns                    0.076 ns
 ========  ==========================  ==========================  ================
 
 These arrivals are at the flip-flops, with the budgets' own driver
 (``sg13g2_buf_2``) on the clock pin and the constraints' 5% late derate. The
 timing models carry the same trees as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs against the slew at the pin, with no derate. At
-the slow corner and zero slew they read 1.90 and 3.48 ns for ``clk``. The
-minimum is at the SRAM clock pins, which ``make clocks`` finds 0.79 to 1.31 ns
+the slow corner and zero slew they read 1.91 and 3.49 ns for ``clk``. The
+minimum is at the SRAM clock pins, which ``make clocks`` finds 0.87 to 1.36 ns
 ahead of their flip-flops at the slow corner (see the specification, section
 SRAM read and hold).
 
@@ -297,46 +296,43 @@ power. That is 1.6% (19.2 mV at the typical 1.2 V) at the virus power as
 simulated, because static drop scales with current.
 
 The table below holds the drop of this layout at the typical corner (1.2 V),
-with the ten taps as the only sources. Sign-off's IR check (run S1) takes its
-power from a simulation of the virus on the final netlist. The project's IR
-script (``make ir-sustained``, with S1's virus power) estimates power instead,
-from the toggle rates of the RTL registers, which the timer propagates through
-the logic. Both read one batch time of their run (5,760 cycles). The scaled
-rows take the script's virus map to 1.25 times sign-off's virus power, because
+with the ten taps as the only sources. Sign-off's IR check (run F5) takes its
+power from a simulation of the virus on the final netlist. The project's
+``make ir-simulated`` does the same for both workloads: the routed netlist runs
+the sustained workload and the virus in the testbench, and every pin takes the
+toggles that its net made in one batch time of the run (5,760 cycles). The
+scaled rows take the virus map to 1.25 times the simulated virus power, because
 static drop grows in proportion to current.
 
 =============================  =======  ==========  =========  ========  =========
 Workload and source            Rail     Power (mW)  Drop (mV)  Drop (%)  Limit (%)
 =============================  =======  ==========  =========  ========  =========
-sustained, IR script           ``VDD``  465.0       22.51      1.876     2.0
-sustained, IR script           ``VSS``  465.0       23.23      1.936     2.0
-virus, sign-off                ``VDD``  217.0       6.49       0.541     1.6
-virus, sign-off                ``VSS``  217.0       6.52       0.543     1.6
-virus, IR script               ``VDD``  479.0       22.76      1.897     1.6
-virus, IR script               ``VSS``  479.0       23.66      1.971     1.6
-virus, IR script scaled        ``VDD``  271.3       12.89      1.074     2.0
-virus, IR script scaled        ``VSS``  271.3       13.40      1.117     2.0
+sustained, simulated           ``VDD``  210.1       6.29       0.525     2.0
+sustained, simulated           ``VSS``  210.1       6.41       0.534     2.0
+virus, sign-off                ``VDD``  216.3       6.46       0.538     1.6
+virus, sign-off                ``VSS``  216.3       6.55       0.546     1.6
+virus x 1.25, simulated        ``VDD``  271.0       8.06       0.671     2.0
+virus x 1.25, simulated        ``VSS``  271.0       8.22       0.685     2.0
 =============================  =======  ==========  =========  ========  =========
 
-On this layout the script's virus power is 2.2 times sign-off's, mostly in the
-logic (216 against 53 mW) and the flip-flops (188 against 95 mW). The run
-record "Virus power: sign-off against the IR script" explains how the two
-count activity, and the gap has not been broken down further at 32 lanes. The
-unscaled rows of the script's virus therefore lie above 1.6%, at a power that
-the simulation of the virus never reaches. At the virus power as simulated
-sign-off reads 0.54% against 1.6%, and the script's map scaled to 1.25 times
-that power reads 1.12% against 2%. The sustained workload has no sign-off
-figure, and the script's estimate of it reads 1.94% on ``VSS`` against the
-2% limit.
+The sign-off rows are those of its release run F6 on the same layout. The
+simulated virus draws 216.8 mW in the
+project's run against sign-off's 216.3 mW, and the sustained workload 6.7 mW
+less than the virus, so the virus is the heavier load. The worst points of both
+workloads lie about 260 um east of the ring column at mid-height, near
+(990, 965) um.
 
-The script finds the worst point of ``VDD`` in the south-west of the block, at
-(795, 487) um among the lane groups, and that of ``VSS`` near the centre, at
-(1441, 816) um, under both workloads. Sign-off finds its worst points at
-(390, 1320) um on ``VDD`` and (975, 968) um on ``VSS``.
+The project's older IR script (``make ir-sustained``) lets the timer propagate
+the RTL registers' toggle rates through the logic instead. It reads 466 mW for
+the sustained workload and 1.93% of drop on ``VSS``, because the propagation
+adds the toggles of every input of the lane multipliers' gates as if they
+never switched together (the run record "Virus power: sign-off against the IR
+script" measures it). Those figures are kept as an upper bound, not as the
+block's drop.
 
-At sign-off's 217 mW each rail carries about 181 mA, or 36 mA a tap if the
-taps shared it evenly. The script's 479 mW would be about 400 mA a rail and
-80 mA a tap. How the current divides between the taps was not measured.
+At sign-off's 216 mW each rail carries about 180 mA, or 36 mA a tap if the
+taps shared it evenly. How the current divides between the taps was not
+measured.
 
 Views
 =====
@@ -449,7 +445,7 @@ the platform's copy is read nowhere. The repair therefore holds every
 ``DOUT`` pin to 64 fF, and each of the 1,024 ``A_DOUT`` pins of the 16 store
 macros drives its capture flip-flop directly, as the ring macros' pins do. The
 final electrical report of this layout lists no violation of maximum
-capacitance, slew or fanout, and neither does sign-off run S1. In S1 the most
+capacitance, slew or fanout, and neither does sign-off run F5. On the 2.0 layout (run S1) the most
 heavily loaded ``DOUT`` pin (``A_DOUT[63]`` of store macro 12) carries 20.9 fF
 at the slow corner, and the least slack of the store's read paths there is
 0.88 ns. Sign-off times the macro from a run-time copy of its own with

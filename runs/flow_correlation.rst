@@ -226,6 +226,19 @@ setup on estimated wires, global-route repair takes it to +0.175 ns, and the ECO
 route's +0.003 ns (its own extraction) to +0.081 ns. Stages time only the slow and fast corners, so no stage row exists for the typical corner,
 which sign-off times too.
 
+What reading the constraints costs
+----------------------------------
+
+With the tree built, each read of the constraints asks the timer for the arrival at every register clock
+pin in every scene, to pick the reference pin. Reading the three modes at six scenes takes 47 s on L21-1's
+clock-tree database, and the stages now do it five times, besides the read at load, so the clock tree,
+routing and ECO stages took 7.8 minutes in a CI rehearsal against about 2.5 in release 2.0. Run L21-2 tried
+to save the read at load in the routing and ECO stages by loading the constraints with the budgets from the
+clock port. The layout changed, because the global router, which runs before the first re-read, uses the
+constraints as loaded (final slack +0.078 ns setup and +0.039 ns hold in the flow's tables, against +0.066
+and +0.042 ns for L21-1). We kept L21-1's order, on which the kit's whole DRC deck had passed. How much the
+global route would gain from budgets on the built tree was not measured.
+
 Port paths after the ECO
 ------------------------
 

@@ -72,3 +72,5 @@ M21,4c0da50 tree; make frames-count on the RTL and on the bit-10 mutant; signoff
 P20,2720dbe layout (L32-2) snapshot; make ir-simulated (routed netlist simulated in the power windows),IR on simulated power,not run,not run,not run,not run,not run,2016060
 LP20,2720dbe layout (L32-2) placed DEF; make lane-placement and make lane-slack,placement report,0.164 (group input to products),not run,not run,not run,not run,2016060
 F5,870c34a clean checkout; make signoff with --record; layout identical to L21-1,whole sign-off and own checks,0.081 (func) 1.315 (shift),0.000,0.041,0,0,1992667
+F6,870c34a clean checkout after F5; signoff run --release,release sign-off,0.081 (func) 1.315 (shift),0.000,0.041,0,0,1992667
+L21-2,1c0a0b8 plus routing and ECO stages loading the constraints with budgets from the clock port (scratch; not kept),ECO on routed layout,0.078 (flow),0.000,0.039,0,0,not recorded

@@ -184,3 +184,87 @@ Notes of both runs that say what was left out: the equivalence of the routed net
 ``scan_en`` and ``test_mode`` at 0, and 1,274 of its 46,858 compare points (lane product bits) rest on
 20,000 random cycles rather than a proof; the kit's extra DRC rules and density were not run
 (``[decks] extra_rules = false``); the macros are black boxes to DRC and LVS; power counts no glitches.
+
+
+Sign-off of release 2.1
+=======================
+
+Run F5 is ``make signoff`` on a clean checkout of commit ``870c34a`` with an empty build folder. Its layout
+is L21-1 of the run table byte for byte (the same DEF, which two rebuilds gave), on which the kit's whole
+DRC deck had passed (run D21). The whole run took 90 minutes on 15 cores, with a CI rehearsal sharing the
+machine for its second half. ``make checks`` now includes ``make ir-simulated`` (about 15 minutes) and
+``make frames-count``, and ``make stage-timing`` follows ``make timing``.
+
+The sign-off command::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 94 s
+    PASS  placement    3 of 3 items passed, 143 s
+    PASS  bench        15 of 15 items passed, 146 s
+    PASS  antenna      1 of 1 items passed, 223 s
+    PASS  equiv        6 of 6 items passed, 261 s
+    PASS  coverage     3 of 3 items passed, 286 s
+    PASS  crossings    8 of 8 items passed, 296 s
+    PASS  grid         7 of 7 items passed, 376 s
+    PASS  macros       11 of 11 items passed, 529 s
+    PASS  parasitics   3 of 3 items passed, 631 s
+    PASS  electrical   28 of 28 items passed, 632 s
+    PASS  slack        60 of 60 items passed, 640 s
+    PASS  corners      15 of 15 items passed, 642 s
+    PASS  power        4 of 4 items passed, 924 s
+    PASS  exceptions   3 of 3 items passed, 1153 s
+    PASS  constrained  26 of 26 items passed, 1154 s
+    PASS  clocks       24 of 24 items passed, 1154 s
+    PASS  sdc          30 of 30 items passed, 1154 s
+    PASS  rtl          7 of 7 items passed, 1202 s
+    PASS  ir           2 of 2 items passed, 1241 s
+    PASS  drc          3 of 3 items passed, 1699 s
+    PASS  lvs          11 of 11 items passed, 1798 s
+    PASS  routing      5 of 5 items passed, 1826 s
+    PASS  mutants      2 of 2 items passed, 2095 s
+    PASS  gatesim      22 of 22 items passed, 2601 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 13 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS xcorr: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Its figures: setup +0.081 ns (``func`` and ``bist``) and +1.315 ns (``shift``) at the slow corner, hold
++0.041 ns at the fast corner, 216.3 mW and 0.546% of static drop under the virus, 117,006 synthesized and
+138,150 placed cells, 98.1% of lines and 97.2% of branches covered, 29 of 30 and 17 of 20 mutants caught,
+and the five project faults caught. The worst setup path is ``m_axis_tready`` into the correction unit's
+output slice.
+
+The project's own checks that followed all passed: ``make clocks`` (least macro clock lead 0.871 ns,
+``lite_clk`` within 0.090 ns of ``clk``, clock-pin slew 120 ps at the typical corner), ``make timing``
+(within 4 ps of sign-off in every mode and corner), ``make stage-timing`` (the ECO's own view and its final
+tables within 15 ps of sign-off on every figure under 1 ns), ``make check-views`` (14 checks), ``make
+checks`` (clock gates, BIST on the RTL and the layout netlist with ``bist_done`` after 5,387 cycles, the
+tracker's range, the overrun allowance, ``FRAMES`` through its wrap, scan shift through all 16 chains, scan
+capture of 159,084 bits, four-state reset of the RTL and both netlists, equivalence of both netlists, virus
+switching in 11 of 11 classes, frame pacing, the propagated IR bound at 1.932%, IR on simulated power at
+0.534% sustained and 0.685% at 1.25 times the virus, TopMetal2 spacing 16 um) and ``make
+check-floorplan``.
+
+The release run
+---------------
+
+Run F6 is ``signoff run signoff/xcorr.toml --release`` in the same checkout after F5, with the figures that
+F5 recorded in ``runs/signoff.csv``::
+
+    PASS  drc          3 of 3 items passed, 1710 s
+    PASS  gatesim      22 of 22 items passed, 2685 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 13 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS xcorr: 31 passed; not applicable: frozen, rebuilt, levels
+
+It took 45 minutes, and its figures equal F5's. The release bars run the kit's main DRC rules only, as F5
+does; the extra rules ran in D21. Notes of both runs that say what was left out: the equivalence of the
+routed netlist is compared with ``scan_en`` and ``test_mode`` at 0; the macros are black boxes to DRC and
+LVS; density was not checked; power counts no glitches.

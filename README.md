@@ -6,57 +6,63 @@ receiving sites (complex 8-bit samples) over 16 lags for all 120 baselines, accu
 the lag products into a double-banked visibility store, tracks each site's phase drift
 against a calibration beacon, and streams phase-corrected visibilities to the imaging
 engine. It is one flat block in IHP SG13G2 at 150 MHz with 24 SRAM macros and 117,006
-synthesized cells. Release 2.0 has 32 lanes and carries the channelizer's full 2.5 MS/s
-(60 cycles a sample set); release 1.0 had 16 lanes and 1.25 MS/s.
+synthesized cells, with 32 lanes carrying the channelizer's full 2.5 MS/s (60 cycles a
+sample set). Release 2.1 keeps the RTL, outline, macros and grid of release 2.0 and
+changes the flow and the project's own measurements; release 1.0 had 16 lanes and
+1.25 MS/s.
 
-![Routed layout of release 2.0](doc/xcorr_layout.png)
+![Routed layout of release 2.1](doc/xcorr_layout.png)
 
-The picture is the routed layout of release 2.0 (3175.20 x 2116.80 um): the ring column
+The picture is the routed layout of release 2.1 (3175.20 x 2116.80 um): the ring column
 on the west edge, the four lane groups between it and the store, and the visibility
 store in the north-east and south-east corners with the east logic between them.
 
-Release 2.0 is signed off. Run F3, `make signoff` on a clean checkout of commit `2720dbe`,
-gave SIGNOFF PASS and every project check passed, and run F4, `signoff run
+Release 2.1 is signed off. Run F5, `make signoff` on a clean checkout of commit `870c34a`,
+gave SIGNOFF PASS and every project check passed, and run F6, `signoff run
 signoff/xcorr.toml --release` on the same commit, gave SIGNOFF PASS.
 
 ## Targets and results
 
-Every figure below comes from the release 2.0 layout, which commit `2720dbe` rebuilds.
-Run F3 is `make signoff` on a clean checkout of that commit with an empty build folder,
-and run F4 is `signoff run signoff/xcorr.toml --release` in the same checkout afterwards
-(`runs/signoff_release.rst`). Run S1 was the whole sign-off of the same layout before
-(`runs/layout_32.rst`).
+Every figure below comes from the release 2.1 layout (L21-1), which commit `870c34a`
+rebuilds. Run F5 is `make signoff` on a clean checkout of that commit with an empty build
+folder, and run F6 is `signoff run signoff/xcorr.toml --release` in the same checkout
+afterwards (`runs/signoff_release.rst`). Run D21 is `make drc-full` on the same layout
+(`runs/drc_extra.rst`).
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, AXI4-Lite clock | 6.667 ns, 13.333 ns | 6.6665 ns and 13.333 ns in the SDC | F3 |
-| Setup slack, every mode, slow corner, 5% OCV, extracted | >= 0 | +0.135 ns `func` and `bist`, +0.603 ns `shift` | F3 |
-| Hold slack, every mode, fast corner | >= 0 | +0.026 ns | F3 |
-| Sample set, sustained workload (`set_cycles`) | <= 80 cycles | 60 (480 sets in 28,800 cycles at 32 lanes) | F3 |
-| Lane-cycles per sample set | <= 1,920 | 1,920 | F3 |
-| Outline, 1.5:1 at 62% starting utilization, fixed at the 2.0 RTL freeze | <= 7 mm2 | 3175.20 x 2116.80 um, 6,721,263.4 um2; 62.1% at the floorplan | F3, `make check-floorplan` |
-| Synthesized cells (2.0 rule: under 150,000) | <= 210,000 | 117,006 synthesized, 141,913 placed | F3 |
-| Bench on RTL and netlists | every run passes | 15 of 15 on RTL, 22 of 22 gate-level | F3 |
-| RTL coverage, lines and branches | >= 90% | 98.1%, 97.2% | F3 |
-| Mutants caught, all and control | >= 85%, >= 70% | 29 of 30 (96.7%), 17 of 20 (85%) (survivors in `doc/design_review.rst`) | F3 |
-| Static IR drop, virus, per rail, sign-off | <= 1.6% at the virus power | 0.543% (6.52 mV) at 217.0 mW | F3 |
-| Static IR drop at 1.25 times the virus power, own script | <= 2% | 1.074% `VDD`, 1.117% `VSS` at 271.3 mW | F3, `make ir-sustained` (`runs/ir_power.rst`) |
-| Static IR drop, sustained workload, own script | <= 2% | 1.876% `VDD`, 1.936% `VSS` at 465 mW (script's estimate) | F3, `make ir-sustained` (maps in `doc/ir/`) |
-| Power virus switching, every register class | >= random data and workload | 11 of 11 classes | F3, `make activity-classes` (`runs/virus_pattern.rst`) |
-| DRC (kit's main rules, no waiver), LVS | clean | 0 markers, LVS clean | F3 |
-| Router and antenna violations, global route overflow | 0 | 0, 0, 0 | F3 |
-| Macro clock lead (review DR-10) | >= 0.6 ns | 0.793 to 1.309 ns, slow corner | F3, `make clocks` |
-| `lite_clk` insertion against `clk` (review DR-12) | within 0.2 ns | 0.067 ns slow, 0.062 ns fast | F3, `make clocks` |
-| Clock-pin slew, typical corner | <= 150 ps | 130 ps | F3, `make clocks` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest pair 16 um, 0 violations | F3, `make tm2-check` |
-| Flow's slack against sign-off's | within about 30 ps | within 3 ps in every mode and corner (`runs/flow_correlation.rst`) | F3, `make timing` |
-| Scan shift and capture, routed netlist | every chain, every bit | 16 chains of 694 to 838; 12 patterns, 159,084 bits | F3 (`make scan-check`, `make scan-capture`) |
-| Memory BIST, routed netlist and RTL | clean passes, faults fail | `bist_done` after 5,387 cycles; both faults raise `bist_fail` | F3 (`make bist-check`, `make bist-rtl`) |
-| Hand-off views against each other and the layout | all ports, places and port timing | 14 checks pass | F3, `make check-views` |
-| Whole sign-off from a clean checkout | SIGNOFF PASS | SIGNOFF PASS, 30 passed, 4 not applicable; every project check passed (62 minutes) | F3 |
-| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 passed, 3 not applicable (37 minutes) | F4 |
+| Core clock, AXI4-Lite clock | 6.667 ns, 13.333 ns | 6.6665 ns and 13.333 ns in the SDC | F5 |
+| Setup slack, every mode, slow corner, 5% OCV, extracted | >= 0 | +0.081 ns `func` and `bist`, +1.315 ns `shift` | F5 |
+| Hold slack, every mode, fast corner | >= 0 | +0.041 ns | F5 |
+| Sample set, sustained workload (`set_cycles`) | <= 60 cycles | 60 (480 sets in 28,800 cycles at 32 lanes) | F5 |
+| Lane-cycles per sample set | <= 1,920 | 1,920 | F5 |
+| Outline, 1.5:1 at 62% starting utilization, fixed at the 2.0 RTL freeze | 6,721,200 to 6,721,300 um2 | 3175.20 x 2116.80 um, 6,721,263.4 um2; 62.1% at the floorplan | F5, `make check-floorplan` |
+| Synthesized cells (2.0 rule: under 150,000) | <= 210,000 | 117,006 synthesized, 138,150 placed | F5 |
+| Bench on RTL and netlists | every run passes | 15 of 15 on RTL, 22 of 22 gate-level | F5 |
+| RTL coverage, lines and branches | >= 90% | 98.1%, 97.2% | F5 |
+| Mutants caught, all and control | >= 85%, >= 70% | 29 of 30 (96.7%), 17 of 20 (85%) (survivors in `doc/design_review.rst`) | F5 |
+| Project faults planted in the source | each caught | 5 of 5 | F5 |
+| Static IR drop, virus, per rail, sign-off | <= 1.6% at the virus power | 0.546% (6.55 mV) at 216.3 mW | F5 |
+| Static IR drop at 1.25 times the virus power, simulated power | <= 2% | 0.671% `VDD`, 0.685% `VSS` at 271.0 mW | F5, `make ir-simulated` (`runs/ir_power.rst`) |
+| Static IR drop, sustained workload, simulated power | <= 2% | 0.525% `VDD`, 0.534% `VSS` at 210.1 mW | F5, `make ir-simulated` (maps in `doc/ir/`) |
+| The virus as the heaviest load, simulated power | virus >= sustained | 216.8 mW against 210.1 mW | F5, `make ir-simulated` |
+| Power virus switching, every register class | >= random data and workload | 11 of 11 classes | F5, `make activity-classes` (`runs/virus_pattern.rst`) |
+| DRC (kit's main rules, no waiver), LVS | clean | 0 markers, LVS clean | F5 |
+| DRC with the kit's extra rules (862 rules) | 0 markers | 0 markers | D21 |
+| Router and antenna violations, global route overflow | 0 | 0, 0, 0 | F5 |
+| Macro clock lead (review DR-10) | >= 0.6 ns | 0.871 to 1.356 ns, slow corner | F5, `make clocks` |
+| `lite_clk` insertion against `clk` (review DR-12) | within 0.2 ns | 0.072 ns slow, 0.076 ns fast | F5, `make clocks` |
+| Clock-pin slew, typical corner | <= 150 ps | 120 ps | F5, `make clocks` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest pair 16 um, 0 violations | F5, `make tm2-check` |
+| Flow's slack against sign-off's, finished layout | within 30 ps | within 4 ps in every mode and corner (`runs/flow_correlation.rst`) | F5, `make timing` |
+| Each routed stage's own timing against sign-off's | within 30 ps under 1 ns, port paths too | within 15 ps | F5, `make stage-timing` |
+| Scan shift and capture, routed netlist | every chain, every bit | 16 chains of 694 to 838; 12 patterns, 159,084 bits | F5 (`make scan-check`, `make scan-capture`) |
+| Memory BIST, routed netlist and RTL | clean passes, faults fail | `bist_done` after 5,387 cycles; both faults raise `bist_fail` | F5 (`make bist-check`, `make bist-rtl`) |
+| Hand-off views against each other and the layout | all ports, places and port timing | 14 checks pass | F5, `make check-views` |
+| Whole sign-off from a clean checkout | SIGNOFF PASS | SIGNOFF PASS, 30 passed, 4 not applicable; every project check passed (90 minutes) | F5 |
+| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 passed, 3 not applicable; record 20 of 20 against F5 (45 minutes) | F6 |
 
-The sign-off command's figures of run F3 are in `runs/signoff.csv` (written by its
+The sign-off command's figures of run F5 are in `runs/signoff.csv` (written by its
 `--record`). The project's own checks are make targets; `make signoff` runs them after
 the sign-off command.
 
@@ -69,20 +75,25 @@ The test command, which CI runs:
 It runs the reference model's unit tests; the bench, coverage and mutants through the
 sign-off command; the flow at full size through detailed routing and the ECO stage; the
 sign-off command's early checks on the placed design and its timing, routing, placement
-and constraint checks on the routed one; the floorplan and scan target check; the
-equivalence proof of the routed netlist against the RTL; scan shift and scan capture on
-the routed netlist; the four-state reset simulation; the memory BIST on the routed
-netlist and on the RTL; the clock-gate check; the tracker alone over the whole `BEACON`
-range; the ring's allowance for holds at an overrun; the `FRAMES` counter through its wrap; the power virus's switching by register class and the east stream's pace; and the
-hand-off views with their check. It ends with `test: N passed, N failed`.
+and constraint checks on the routed one; each layout stage's own timing against those
+tables; the floorplan and scan target check; the equivalence proof of the routed netlist
+against the RTL; scan shift and scan capture on the routed netlist; the four-state reset
+simulation; the memory BIST on the routed netlist and on the RTL; the clock-gate check;
+the tracker alone over the whole `BEACON` range; the ring's allowance for holds at an
+overrun; the `FRAMES` counter through its wrap; the power virus's switching by register
+class and the east stream's pace; and the hand-off views with their check. The RTL checks
+run beside the flow, and the routed layout's sign-off checks beside the netlist checks.
+It ends with `test: N passed, N failed`.
 
 `make signoff` rebuilds everything to GDS and the hand-off views, runs the whole sign-off
 with `--record`, and then the project's own checks: `make clocks` (insertion, skew, macro
 clock lead, clock-pin slew in every mode and corner), `make timing` (the flow's slack in
-every mode and corner beside sign-off's), `make check-views`, `make checks` (scan shift
-and capture, reset, BIST, clock gates, the tracker's range, the overrun allowance,
-equivalence, virus switching, frame pacing, static IR of the sustained workload and the
-virus, TopMetal2 spacing) and `make check-floorplan`. Each
+every mode and corner beside sign-off's), `make stage-timing` (each stage's own timing
+beside sign-off's), `make check-views`, `make checks` (scan shift and capture, reset,
+BIST, clock gates, the tracker's range, the overrun allowance, the `FRAMES` count,
+equivalence, virus switching, frame pacing, static IR on simulated power and the
+propagated bound, TopMetal2 spacing) and `make check-floorplan`. `make drc-full` runs the
+sign-off command's DRC with the kit's extra rules, about an hour, once a release. Each
 flow stage keeps a checkpoint under `build/` and is redone only when the content of its
 inputs changes.
 
@@ -119,11 +130,13 @@ NumPy runs the reference model.
 
 ## Status
 
-Closed: every target in the table above, for release 2.0 at 32 lanes, with SIGNOFF PASS
-from a clean checkout and with `--release`. What changed from release 1.0 and why is in
-`doc/plan.rst` (section Release 2.0) and in the run records `runs/lanes24_baseline.rst`,
-`runs/area_recovery.rst`, `runs/layout_32.rst` and `runs/virus_pattern.rst`; the review
-of the 2.0 plan is in `doc/design_review.rst` (rows DR-13 to DR-19 and R3).
+Closed: every target in the table above, for release 2.1, with SIGNOFF PASS from a clean
+checkout and with `--release`, and the kit's whole DRC deck with no marker. What 2.1
+changed and why is in `doc/plan.rst` (section Release 2.1) and in the run records
+`runs/flow_correlation.rst` (constraints after parasitics), `runs/drc_extra.rst`,
+`runs/ir_power.rst` (IR on simulated power) and `runs/frames_count.rst`. The placement of
+the lane groups is argued against the data flow in the plan's floorplan section (`make
+lane-placement`).
 
 Open, and known:
 
@@ -132,31 +145,51 @@ Open, and known:
   frames, far beyond the bench's time, and two (the BIST compare enable and the tracker's
   clock-gate enable) change nothing at the ports. The sign-off configuration plants the
   last three as source faults, and `make frames-count`, `make bist-rtl` and `make
-  gate-check` catch them. `make frames-count` runs `csr` alone through the counter's
-  whole wrap. `doc/design_review.rst` lists each.
-- The project's IR script reads 1.936% under the sustained workload against the 2%
-  limit. It estimates that workload at 465 mW, about twice what sign-off's power
-  analysis gives for the virus, because it spreads register activity through the logic
-  (`runs/ir_power.rst`).
-- The layout's stages read the constraints before their own parasitics, so their port
-  budgets count from a register 0.12 ns later than sign-off's: the ECO's report shows the
-  port setup paths 0.13 ns worse and port hold about 0.07 ns better than sign-off. Sign-off
-  passes the layout with +0.026 ns of hold on such a path (`runs/flow_correlation.rst`).
-- Four checks were added after the release commit for what the locked testbench does not
-  cover: the hold allowance of the ring (review DR-18, `make overrun-allowance`), the
-  frame's pace (R3-5, `make frame-pacing`), beacon phasors far from unit length (R3-2,
-  `make tracker-range`) and `FRAMES` beyond 1,023 (the mutant survivor above, `make
-  frames-count`). Each fails on a bad copy of the RTL that the testbench passes.
-- The lane groups are placed by the timing-driven placer, which stacks them one above
-  another as the plan asks; regions that held them to bands broke placement at 24 lanes
-  (`runs/layout_32.rst`).
-- The kit's extra DRC rules and density were not run, as at a release of this size
-  (`[decks] extra_rules = false`).
-- CI took 31 minutes in a clean-clone rehearsal of `a503de9` (18 of 18 steps passed), just
-  over the aim of 30; the sign-off command's routed-layout checks take 12 of them, most of it
-  in extraction.
+  gate-check` catch them. `doc/design_review.rst` lists each.
+- The layout tool's extractor gives short nets about 15% more capacitance than the
+  extractor that sign-off uses, so the ECO's own view of long setup paths is up to about
+  1.5% slow (86 ps on the worst path of the 2.0 layout). That errs on the safe side, and on
+  every figure under 1 ns the routed stages agree with sign-off within 15 ps
+  (`runs/flow_correlation.rst`).
+- The global router runs on the constraints as the routing stage loaded them, before any
+  parasitics; the repair after it reads them again. Loading them from the clock port
+  instead changed the route (run L21-2, not kept), so the router uses the constraints'
+  budgets, but how much the route gains from the right reference was not measured.
+- Reading the constraints of three modes at six scenes takes about 47 s, and the stages
+  now do it five times, so the flow takes about 5 minutes longer than in release 2.0.
+- The simulated power leaves glitches out, as sign-off's does, and the macros' read-data
+  pins carry no activity in the timer. In the sustained run 1.6% of the pins, mostly in
+  the tracker, which the netlist leaves unknown until their first load, take the timer's
+  propagated rate. The propagated estimate stays as a bound (1.932% sustained, at
+  466 mW).
+- The lane array holds 0.942 of the groups' 0.947 mm2, so lane group 3 sits in the
+  north-west corner above the ring column, with about 1 ns less slack on its drain than
+  group 1 but every feed and drain path over 1.3 ns (`doc/plan.rst`, section Lane groups).
+- The kit's density rules are not run on the block, which holds no fill; the chip fills
+  it (`doc/integration.rst`).
 
 ## Release notes
+
+### Release 2.1
+
+Release 2.1 is commit `870c34a`, with the RTL, testbench, outline, macros, grid and limits
+of release 2.0 and a new layout from the changed flow. Every layout stage from the clock
+trees on now times the three modes at both corners and reads each mode's constraints again
+after its own parasitics, so the port budgets count from the register that sign-off picks.
+The worst path is now a port path, `m_axis_tready` into the correction unit's output slice,
+at +0.081 ns (2.0's worst was +0.135 ns inside the correction unit, with its ports 0.189 ns
+clear), and hold rose from +0.026 to +0.041 ns. The kit's extra DRC rules ran on this
+layout and on 2.0's with no marker. Both IR figures now rest on a simulation of the routed
+netlist, which reads the virus at 216.8 mW against sign-off's 216.3 mW, and the
+propagated estimate (2.46 times more, nearly all in the lane multipliers) stays as a
+bound. `make frames-count` catches the `FRAMES` bit 10 mutant. After the release commit
+`make test` runs its steps in two lines side by side, and `make stage-timing` joined it
+(26.6 minutes and 20 of 20 steps in a clean-clone rehearsal of `881e706`, against 40
+minutes for the steps one after another on `b2254ae`).
+
+To rebuild it, check out `870c34a` with the installed tools and kit, and run `make
+signoff` (about 90 minutes on 15 cores); `make views` alone builds the hand-off views in
+`build/xcorr/views`, which `doc/integration.rst` describes for the chip.
 
 ### Release 2.0
 

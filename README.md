@@ -184,8 +184,9 @@ netlist, which reads the virus at 216.8 mW against sign-off's 216.3 mW, and the
 propagated estimate (2.46 times more, nearly all in the lane multipliers) stays as a
 bound. `make frames-count` catches the `FRAMES` bit 10 mutant. After the release commit
 `make test` runs its steps in two lines side by side, and `make stage-timing` joined it
-(26.6 minutes and 20 of 20 steps in a clean-clone rehearsal of `881e706`, against 40
-minutes for the steps one after another on `b2254ae`).
+(20 of 20 steps in 20.9 minutes in a clean-clone rehearsal of `072ccc8` with the machine to
+itself, and 26.6 minutes for `881e706` beside run F5, against 40 minutes for the steps one
+after another on `b2254ae`).
 
 To rebuild it, check out `870c34a` with the installed tools and kit, and run `make
 signoff` (about 90 minutes on 15 cores); `make views` alone builds the hand-off views in

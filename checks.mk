@@ -334,3 +334,18 @@ tm2-check: layout-stage
 	$(PYTHON) scripts/check_topmetal2.py $(LAYOUT_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 	@if [ -f $(BUILD)/final/$(DESIGN).gds ]; then \
 	  $(PYTHON) scripts/check_topmetal2.py $(BUILD)/final/$(DESIGN).gds --gds --cell $(DESIGN); fi
+
+# Cell capacitance between the rails
+# The decks in spice/ are written by its generator, which must still write exactly them, and ngspice then
+# runs them with a copy of the kit's .spiceinit in the run folder.
+CAPACITANCE := $(CHECKS)/capacitance
+
+.PHONY: cell-capacitance
+cell-capacitance: spice/cell_capacitance.py $(wildcard spice/*.cir)
+	@rm -rf $(CAPACITANCE)/decks
+	$(PYTHON) spice/cell_capacitance.py decks $(CAPACITANCE)/decks
+	@diff -r -x '*.py' -x __pycache__ spice $(CAPACITANCE)/decks \
+	  || (echo "cell-capacitance: the decks in spice/ differ from the generator's, rewrite them with its decks command"; \
+	      exit 1)
+	$(PYTHON) spice/cell_capacitance.py measure $(CAPACITANCE)/decks --out $(CAPACITANCE)
+	@cat $(CAPACITANCE)/capacitance.rpt

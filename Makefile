@@ -19,7 +19,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl $(LAYOUT_HOOKS) $(SDC_FILES)
 export PLATFORM_DIR SRAM_DIR
 export DESIGN_TOP := $(DESIGN)
 
-.PHONY: all synth scan floorplan pins pdn place picture check-floorplan lane-placement lane-slack cts route final gds views clocks timing stage-timing overflow final-picture signoff drc-full test clean FORCE
+.PHONY: all synth scan floorplan pins pdn place picture check-floorplan lane-placement lane-slack cts route final gds views clocks timing stage-timing overflow final-picture signoff drc-full fill-frozen test clean FORCE
 all: gds views
 
 # Content hashes
@@ -115,7 +115,7 @@ $(BUILD)/route/inputs.sha: flow/extract.tcl
 
 final: $(BUILD)/final/$(DESIGN).odb
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/extract.tcl flow/modes.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/fill.tcl scripts/decap_sites.py flow/extract.tcl flow/modes.tcl $(FLOW_COMMON) FORCE
 	$(call hash_inputs,$(LAYOUT_VERSION) $(LAYOUT_THREADS))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
@@ -206,7 +206,7 @@ $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).odb flow/picture.tcl
 signoff: gds views final-picture
 	@status=0; \
 	signoff run signoff/xcorr.toml -j $(LAYOUT_THREADS) --record || status=1; \
-	for target in clocks timing stage-timing check-views checks check-floorplan em-signal em-grid; do \
+	for target in fill-frozen clocks timing stage-timing check-views checks check-floorplan em-signal em-grid; do \
 	  $(MAKE) --no-print-directory $$target || status=1; done; \
 	exit $$status
 
@@ -216,6 +216,12 @@ signoff: gds views final-picture
 # turns the extra rules on. Density is left to the chip, which fills the block's area.
 drc-full: gds
 	signoff run signoff/xcorr_drc.toml --only drc --out build/signoff/xcorr-drc -j $(LAYOUT_THREADS)
+
+# Fill against plain fill
+# The sign-off command's frozen check, on a configuration of its own, holds every cell, pin and wire of the
+# decap-filled layout to the layout with plain fill only, which the fill stage writes first.
+fill-frozen: gds
+	signoff run signoff/xcorr_fill.toml --only frozen --out build/signoff/xcorr-fill -j $(LAYOUT_THREADS)
 
 # Tests
 # CI runs this: model tests, the bench through the sign-off command, the flow to placement and its checks.

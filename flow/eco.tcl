@@ -74,8 +74,7 @@ extract_parasitics -for_timing -ext_model_file $rules
 repair_design
 repair_routed $rules $routed_setup_margin
 detailed_route -output_drc $dir/drc.rpt -verbose 1
-filler_placement $fill_cells
-global_connect
+source flow/fill.tcl
 check_placement
 
 extract_parasitics -for_timing -ext_model_file $rules

@@ -101,5 +101,9 @@ set routed_setup_margin 0.05
 set layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 
 # Fill
-# Decap cells break the kit's Metal1 rule, so the rows are filled with plain fill cells.
+# Decap cells placed after the last detailed route are clean against the kit's whole deck: the router keeps
+# signals on Metal2 to Metal5 and lands on Metal1 only inside cell pins, so no landing comes near a free site
+# (run D23). Plain fill cells take only the gaps too small for a decap cell. The decap clearance is the
+# distance that a decap cell keeps from any Metal1 shape of a signal net, and none is needed.
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set decap_clearance 0.0

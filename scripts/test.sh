@@ -3,20 +3,25 @@
 cd "$(dirname "$0")/.."
 rm -rf build/test
 mkdir -p build/test
+echo "test: $(nproc) cores, load $(cut -d' ' -f1-3 /proc/loadavg) at the start"
 
-# Each step leaves its verdict in build/test/NAME.status, so that steps can run side by side.
+# Each step leaves its verdict in build/test/NAME.status, so that steps can run side by side. Its line gives
+# its own time, the time since the start and the machine's load average, which shows whether other work slowed it.
 step() {
     local name="$1"
     shift
     local log="build/test/${name}.log"
     local start=$SECONDS
+    local load
     echo running >"build/test/${name}.status"
     if "$@" >"$log" 2>&1; then
         echo pass >"build/test/${name}.status"
-        echo "PASS ${name} ($((SECONDS - start)) s)"
+        load=$(cut -d' ' -f1 /proc/loadavg)
+        echo "PASS ${name} ($((SECONDS - start)) s, ended at ${SECONDS} s, load ${load})"
     else
         echo fail >"build/test/${name}.status"
-        echo "FAIL ${name} ($((SECONDS - start)) s), last lines of ${log}:"
+        load=$(cut -d' ' -f1 /proc/loadavg)
+        echo "FAIL ${name} ($((SECONDS - start)) s, ended at ${SECONDS} s, load ${load}), last lines of ${log}:"
         tail -n 25 "$log" | sed 's/^/    /'
     fi
 }

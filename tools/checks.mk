@@ -43,3 +43,12 @@ check_sim_sdf_applied = grep -qE '^\[sdf\] .* cells ([0-9]+)/\1 matched .* parse
 
 # Errors of a run's log $(1). The SDF summary counts its own parse errors, and is left out.
 check_sim_errors = grep -v '^\[sdf\]' $(1) | grep -E 'error'
+
+# Value changes of the timed run, by tb/dynamic_dump.sv beside the testbench. The run is stopped at $(1) ps and
+# then exits with status 1.
+check_sim_dump = --top dynamic_dump -timeout $(1)
+check_sim_dump_stopped := 1
+
+# Cycle-by-cycle measure of the timed run, by tb/dynamic_measure.sv with its statements from measure.svh in
+# folder $(2). The run is stopped at $(1) ps.
+check_sim_measure = --top dynamic_measure -timeout $(1) $(call check_sim_incdir,$(2))

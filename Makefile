@@ -202,12 +202,13 @@ $(BUILD)/final/$(DESIGN).png: $(BUILD)/final/$(DESIGN).odb flow/picture.tcl
 
 # Sign-off
 # The whole flow to GDS and views, the sign-off command, then the project's own checks. Every step runs even
-# after a failure, and the target fails if any of them did.
+# after a failure, and the target fails if any of them did. The views' power model comes from make ir-dynamic,
+# which runs once a release after this, so the view check here checks it only if it is there and says so.
 signoff: gds views final-picture
 	@status=0; \
 	signoff run signoff/xcorr.toml -j $(LAYOUT_THREADS) --record || status=1; \
 	for target in fill-frozen clocks timing stage-timing check-views checks check-floorplan em-signal em-grid; do \
-	  $(MAKE) --no-print-directory $$target || status=1; done; \
+	  $(MAKE) --no-print-directory $$target POWER_MODEL_REQUIRED=0 || status=1; done; \
 	exit $$status
 
 # The kit's whole DRC deck
@@ -239,3 +240,6 @@ include activity.mk
 
 # Glitch power by timed simulation, once a release
 include glitch.mk
+
+# Dynamic supply drop from timed simulation, once a release
+include dynamic.mk

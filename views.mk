@@ -57,7 +57,19 @@ $(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(SDC_FILES) $(VIEW_DB) $(
 	$(call view_session,VIEW_STEP=constraints VIEW_CORNER=typical VIEW_MODE=$* VIEW_SDC=$<,constraints_$*)
 
 # View check
-check-views: views scripts/check_views.py
+# The block power model is written by make ir-dynamic, which runs outside CI. CI therefore calls this with
+# POWER_MODEL_REQUIRED=0, and the report then says in a line of its own that the model was not checked.
+# Everywhere else a missing model fails.
+POWER_MODEL_REQUIRED ?= 1
+
+check-views: views scripts/check_views.py scripts/check_power_model.py
 	@$(PYTHON) scripts/check_views.py $(VIEWS) --design $(DESIGN) --def $(BUILD)/final/$(DESIGN).def \
 	  --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) > $(VIEWS)/check.rpt; status=$$?; \
-	  cat $(VIEWS)/check.rpt; exit $$status
+	  cat $(VIEWS)/check.rpt; \
+	if test -f $(IR_DYNAMIC_MODEL) -o "$(POWER_MODEL_REQUIRED)" = 1; then \
+	  $(PYTHON) scripts/check_power_model.py $(IR_DYNAMIC_MODEL) > $(VIEWS)/power_model.rpt || status=1; \
+	  cat $(VIEWS)/power_model.rpt; \
+	else \
+	  echo "power model: NOT CHECKED, make ir-dynamic writes $(IR_DYNAMIC_MODEL) outside CI" | tee $(VIEWS)/power_model.rpt; \
+	fi; \
+	exit $$status

@@ -51,7 +51,7 @@ netlist_checks() {
     step scan-capture make --no-print-directory scan-capture
     step reset make --no-print-directory reset-check
     step bist make --no-print-directory bist-check
-    step views make --no-print-directory check-views
+    step views make --no-print-directory check-views POWER_MODEL_REQUIRED=0
 }
 
 # The RTL checks run beside the flow, each at eight threads, and the routed layout's sign-off checks beside

@@ -1,13 +1,31 @@
-# SDF of the routed netlist at the typical corner, and the timing of the testbench's input drive
+# SDF of the routed netlist at one corner, and the timing of the testbench's input drive
 
 set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
 set out $::env(SDF_OUT)
 
-# Typical corner
-read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
-read_liberty $sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+# Corner
+# The kit characterizes its SRAMs at -55 C for the fast corner, against -40 C for the cells.
+set corner typical
+if {[info exists ::env(SDF_CORNER)]} {
+  set corner $::env(SDF_CORNER)
+}
+switch $corner {
+  typical {
+    set cell_corner typ_1p20V_25C
+    set sram_corner typ_1p20V_25C
+  }
+  fast {
+    set cell_corner fast_1p32V_m40C
+    set sram_corner fast_1p32V_m55C
+  }
+  default {
+    error "write_sdf: no corner $corner"
+  }
+}
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_corner.lib
+read_liberty $sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$sram_corner.lib
 read_verilog $::env(SDF_NETLIST)
 link_design xcorr
 

@@ -441,12 +441,15 @@ class Network:
     def cell_of(self, name):
         return self._cells_by_name[name]
 
-    def injection(self, names):
+    def injection(self, names, skipped=()):
         """Node injection of a unit current drawn by each named instance from its VDD pins into its VSS pins.
 
-        A macro's current is split evenly over its VDD pins, as the static analysis does."""
+        A macro's current is split evenly over its VDD pins, as the static analysis does. The columns of the
+        skipped names stay empty."""
         rows, columns, values = [], [], []
         for column, name in enumerate(names):
+            if column in skipped:
+                continue
             pins = self.pins.get(name)
             if pins is None:
                 raise InputError(f"instance {name} has no supply pins in the network")
@@ -618,14 +621,20 @@ class Static:
 
 def case_inputs(network, events, scale):
     """Node injection of every bin (CSC, one column a bin) and of the leakage, both at the case's scale."""
-    known = [name for name in events["instance"] if name not in network.instance_index]
-    if known:
-        raise InputError(f"{len(known)} instances of the events are not mapped to the network, such as {known[0]}")
+    # Fill cells draw nothing, and the grid analysis gives them no node of their own. Any other instance must
+    # have one.
+    names = list(events["instance"])
+    mapped = np.array([name in network.instance_index for name in names])
+    loaded = (np.diff(events["row_ptr"]) > 0) | (events["static_a"] > 0)
+    unknown = np.flatnonzero(~mapped & loaded)
+    if len(unknown):
+        raise InputError(f"{len(unknown)} instances of the events draw current and are not mapped to the network, "
+                         f"such as {names[unknown[0]]}")
     step_s = float(events["bin_ps"]) * 1e-12
     total = int(events["segment_bins"].sum())
     currents = sparse.csr_matrix((events["charge_c"] / step_s, events["bin"], events["row_ptr"]),
-                                 shape=(len(events["instance"]), total))
-    injection = network.injection(list(events["instance"]))
+                                 shape=(len(names), total))
+    injection = network.injection(names, skipped=set(np.flatnonzero(~mapped).tolist()))
     per_bin = (scale * (injection @ currents)).tocsc()
     per_bin.sort_indices()
     leakage = scale * (injection @ events["static_a"])

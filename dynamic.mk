@@ -160,9 +160,9 @@ $(DYNAMIC)/virus_zero.vcd: $(DYNAMIC)/virus_typical/events.npz $(GLITCH)/files.f
 $(DYNAMIC)/virus_zero/events.rpt: $(DYNAMIC)/virus_zero.vcd
 	@mkdir -p $(@D)
 	@rm -f $@
-	$(call dynamic_events,virus,typical,--cycles-from $(DYNAMIC)/virus_typical/cycles.json --peak-only \
+	$(call dynamic_events,virus,typical,--cycles-from $(DYNAMIC)/virus_typical/cycles.json --peak-only --unknown-limit 1 \
 	  --vcd $< --out $(@D)) > $(@D)/events.log 2>&1; test $$? -eq 1 && grep -q "outside the clock arrivals" $(@D)/events.rpt \
-	  || { tail -20 $(@D)/events.log; echo "the peak check passed on the run without delays"; rm -f $@; exit 1; }
+	  || { tail -20 $(@D)/events.log; echo "the run without delays did not fail the peak check, as it must"; rm -f $@; exit 1; }
 	@grep -A8 "^Peaks" $@
 
 .PHONY: ir-dynamic-current
@@ -238,4 +238,6 @@ ir-dynamic:
 	$(ir_dynamic_run) report --results $(IR_DYNAMIC) --def $(POWER_DEF) --maps $(IR_DYNAMIC_MAPS) \
 	  --model $(IR_DYNAMIC_MODEL) > $(IR_DYNAMIC)/report.rpt || status=1; cat $(IR_DYNAMIC)/report.rpt; \
 	$(PYTHON) scripts/check_power_model.py $(IR_DYNAMIC_MODEL) || status=1; \
+	$(PYTHON) scripts/charge_budget.py --def $(POWER_DEF) --results $(IR_DYNAMIC) --cases $(IR_DYNAMIC_CASES) \
+	  --out $(IR_DYNAMIC)/charge_budget.csv || status=1; \
 	exit $$status

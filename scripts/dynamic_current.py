@@ -1438,7 +1438,7 @@ def command_events(arguments):
         energy_event += np.bincount(charged["instances"][charged["reported"]],
                                     weights=energy[charged["reported"]], minlength=len(design.names))
         bins_total += bins
-    macro_scale = scale[is_macro & (energy_duty > 0)]
+    macro_scale = scale[is_macro & (energy_duty > 0)] if energy_duty is not None else scale[:0]
     energy_state = sum(np.bincount(segments[cycle]["instances"][segments[cycle]["reported"]],
                                    weights=segments[cycle]["energy"][segments[cycle]["reported"]],
                                    minlength=len(design.names)) for cycle in kept)

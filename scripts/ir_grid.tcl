@@ -26,6 +26,8 @@ read_sdc $::env(IR_SDC)
 source $::env(IR_ACTIVITY)
 report_power > $out/power.rpt
 
+source scripts/grid_without_decap.tcl
+
 # Grid
 # The supply pins of each rail are its ten TopMetal2 taps, which are the only feed points.
 set_pdnsim_net_voltage -net VDD -voltage 1.2

@@ -11,7 +11,7 @@ xcorr,hold_slack_ns,0.041144
 xcorr,lane_cycles_per_set,1920
 xcorr,max_delays_ns,6.6665
 xcorr,period_ns,6.6665
-xcorr,power_mw,216.284
+xcorr,power_mw,216.38
 xcorr,set_cycles,60
 xcorr,setup_slack_ns,0.081101
 xcorr,synth_cells,117006

@@ -79,3 +79,8 @@ E22-2,870c34a layout (L21-1) with the F5 outputs; make em-signal of f1f84a6 (wor
 G22,870c34a layout (L21-1) with the F5 outputs (the same DEF as F7); make -j8 glitch-power of the 2.2 release work: timed and zero-delay windows of the virus and the sustained workload; then EM at the power with glitches,glitch power; IR and EM with glitches,0.081 (func) 1.315 (shift),0.000,0.041,0,0,1992667
 F7,30ab17b clean checkout; make signoff with --record and the EM checks; layout identical to L21-1,whole sign-off and own checks,0.081 (func) 1.315 (shift),0.000,0.041,0,0,1992667
 F8,30ab17b clean checkout after F7; signoff run --release,release sign-off,0.081 (func) 1.315 (shift),0.000,0.041,0,0,1992667
+D23,release 2.2 route checkpoint; ECO stage of d199f94 with decap cells in every free run (the layout that release 2.3 builds; DEF md5 1e00cbf73d7a); make drc-full: 862 rules 0 markers,DRC of the decap fill,0.067 (flow),0.000,0.043 (flow),0,0,1992667
+D23-B,as D23 with a 0.18 um clearance to signal Metal1 (1377 sites refused); its drc-full was stopped by the machine's memory; sign-off layout checks P23 passed (lvs power ir slack clocks routing grid macros electrical parasitics),decap trial,0.081 (func) 1.315 (shift),0.000,0.041,0,0,1992667
+F9,88c1311 clean checkout; make signoff with --record; SIGNOFF PASS; make ir-sustained failed (VDD 2.573% on the propagated bound with the decap cells' pins in the grid network),whole sign-off and own checks,0.081 (func) 1.315 (shift),0.000,0.041,0,0,1992667
+G23,release 2.3 layout in the working build of 098c340; make glitch-power from its own timed simulations (about 90 min); static grid without decap cells,glitch power; IR and EM with glitches,0.081 (func) 1.315 (shift),0.000,0.041,0,0,1992667
+Y23,release 2.3 layout in the working build of 098c340; make ir-dynamic (virus and sustained at typical and fast corners with and without decap); target missed (17.53% typical and 24.87% fast at 1.25 times the virus),dynamic supply drop,0.081 (func) 1.315 (shift),0.000,0.041,0,0,1992667

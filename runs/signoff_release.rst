@@ -313,3 +313,49 @@ Run F8 is ``signoff run signoff/xcorr.toml --release`` in the same checkout afte
 It took 34 minutes. The notes of both runs say what the sign-off command leaves out, as for 2.1: the
 equivalence of the routed netlist is compared with ``scan_en`` and ``test_mode`` at 0, the macros are black
 boxes to DRC and LVS, density was not checked, and its power counts no glitches (run G22 measures them).
+
+Sign-off of release 2.3
+=======================
+
+Run F9 is ``make signoff`` on a clean checkout of commit ``88c1311`` with an empty build folder, the first
+commit whose flow builds the decap-filled layout. It built the layout of run D23 (DEF md5
+``1e00cbf73d7a``; the GDS differs only in the date fields of its 360 structures) in 144 minutes beside
+other work. The release commit ``098c340`` keeps that flow and sign-off configuration; it adds ``make
+ir-dynamic`` and the change that takes the decap cells out of the project's static grid analyses.
+
+The sign-off command gave SIGNOFF PASS, 30 passed and 4 not applicable (``frozen``, ``rebuilt``,
+``levels``, ``record``), with the figures of release 2.2 but for the power, which gains the decap cells'
+0.096 mW of leakage, and the static drop::
+
+    PASS  lvs          11 of 11 items passed, 2032 s
+    PASS  drc          3 of 3 items passed, 2517 s
+    PASS  ir           2 of 2 items passed, 2991 s
+          drop/VDD 0.6145 % (at most 1.6), 7.37 mV at _126435_ (1719.84, 1168.44)
+          drop/VSS 0.56508 % (at most 1.6), 6.78 mV at clkbuf_3_0_0_clk (442.8, 1315.83)
+    figures: power_mw=216.38 setup_slack_ns=0.081101 hold_slack_ns=0.041144
+    SIGNOFF PASS xcorr: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+In release 2.2 the static drop read 0.538% (``VDD``) and 0.546% (``VSS``) on the same grid and currents.
+The grid analysis joins each decap cell's supply pins to the rails (its network grows from 1.33 to 2.34
+million resistors a rail) and reads more drop with them, although their metal can only add to the rails'.
+The limit holds either way.
+
+Of the project's checks that followed, ``make fill-frozen`` (20 of 20 items, no change against the
+plain-fill layout), ``make clocks``, ``make timing``, ``make stage-timing``, ``make check-views`` (14
+checks), ``make check-floorplan``, ``make em-signal`` (48.4%) and ``make em-grid`` (39.4% on Metal1 by the
+north-west ``VDD`` tap, against 32.1% in 2.2, read on sign-off's currents with the decap cells' pins) passed.
+``make checks`` failed in one step, ``make ir-sustained``, the propagated bound of the static drop::
+
+    sustained  VDD      466.0    30.87   2.573    2.00  (1089, 880) um, centre, ...product_im[9]$_DFF_P_  over
+    virus      VDD      479.0    31.49   2.624    1.60  (1089, 880) um, centre, ...product_im[9]$_DFF_P_  over
+    ir-sustained: FAIL
+
+In 2.2 the same bound read 1.829% on ``VDD`` and 1.932% on ``VSS``; here ``VSS`` was unchanged and ``VDD``
+rose by 41%. Taking the decap cells out of the analysis before the grid is solved gives 1.829% and 1.932%
+again (``scripts/grid_without_decap.tcl``, sourced by the project's three static grid analyses), which the
+release commit does. ``make glitch-power`` had failed the same way in its grid electromigration step
+(Metal1 segments of the decap cells' pins, which are no routed supply shape), and passed with the change.
+
+Run F10 is ``signoff run signoff/xcorr.toml --release`` on the release commit in the same checkout, and
+run F11 the project checks that the release commit changed (``make ir-simulated``, ``make ir-sustained``,
+``make em-grid``), there too, after F10.

@@ -4,8 +4,9 @@ Mezereon-XCORR design review
 The plan was reviewed before design work by working concrete cases through it,
 and read again for the tracker, resets and integration control (rows R2).
 Rows DR-13 to DR-19 are the review of the release 2.0 plan, rows R3 a
-second reading of its area recovery, and rows R4 a reading of release 2.1 as a
-hand-off, on electromigration and glitch power.
+second reading of its area recovery, rows R4 a reading of release 2.1 as a
+hand-off, on electromigration and glitch power, and rows DR-20 to DR-24 the
+review of the release 2.3 plan for decap and the dynamic supply drop.
 Bench runs are named by their plusargs, flow runs by their record in ``runs/``.
 
 .. list-table::
@@ -246,6 +247,36 @@ Bench runs are named by their plusargs, flow runs by their record in ``runs/``.
      - None failed, so the 2.1 grid and routing stand; release 2.2 rebuilds the same layout (the same DEF in run F7), on which the kit's whole DRC deck passed (run D21).
      - Runs F7 and F8.
      - done: no layout change
+   * - DR-20
+     - Charging only output transitions misses the charge at the clock edges: the flip-flops' clock-pin energy (about 10.7 fJ a rise on ``sg13g2_sdfrbpq_1``, half of it with no output change), the macros' access energy on their clock pins and the D-pin glitches, some 80 to 90 mW of 265.9 mW, all near the edge.
+     - major
+     - Every pin event that the power analysis charges is charged at its cell and time, internal energy on every pin with its when-state included, and each region's window-averaged current must match the power analysis within 2%.
+     - The charge check of ``make ir-dynamic`` (run Y23). Before the macros' accesses were scaled to the timer's energy of each macro, the store banks read 6.6% over the timer, because the timer weighs the enables by independent duties (``runs/ir_dynamic.rst``).
+     - passes: within 0.70% in every region, both workloads and corners
+   * - DR-21
+     - Ideal taps on a resistor network cannot show what decap does: the grid's time constant with the decap is shorter than the edge pulse, so the figure is the resistive drop of the instantaneous current, and solving each rail against a fixed reference halves the decap's effect.
+     - major
+     - Both rails in one network with each cell's capacitance between its own VDD and VSS nodes, reported with and without decap, and named the block grid's resistive peak drop. The views gain a block power model (tap currents in time, capacitance, grid resistance) for the chip's own analysis.
+     - Run Y23: the with-and-without table; ``make check-views`` checks the model against the run that wrote it.
+     - done
+   * - DR-22
+     - The proofs of the method could pass with the method wrong: from the static solution a constant current leaves every node still, and a decap 1,000 times too large would pass every check.
+     - major
+     - An RC step on an isolated node against ``I R (1 - exp(-t/RC))`` within 1% with C as the solver reads it; zero capacitance against the static solution of each instant; the charge check of DR-20; peaks at the SDF clock arrivals; missing inputs fail.
+     - ``make ir-dynamic`` runs each; each was seen to fail on a bad input (C scaled 1.03 and 1000, a static capacitance, a region's power raised 3%, the zero-delay run, 24 corrupted inputs).
+     - passes
+   * - DR-23
+     - More decap near the lane array has no room: its free sites hold about 1.3 nF, which carries a few tens of picocoulombs against about 1.2 nC a cycle drawn by the four groups.
+     - minor
+     - Decap is sized by what the free sites hold (4.29 nF in the block, 1.33 nF in the lane groups) and reported as a charge budget per region for the chip; the grid is the lever for a miss, and density changes come last.
+     - ``make decap-report`` and the charge budget in the integration notes; the dynamic drop before and after any grid change.
+     - open: the 10% target is missed (17.5% typical, 24.9% fast at 1.25 times the virus); no grid change was made in release 2.3
+   * - DR-24
+     - Typical-corner timing understates the peak: fast cells switch in about 0.65 times the time with about 1.1 times the charge.
+     - major
+     - The fast corner is run with the fast SDF on the same cycles, and the worse corner is held to the target.
+     - Run Y23 at both corners: the fast peak current is 1.6 times the typical one.
+     - open with DR-23: the fast corner sets the figure (24.9%)
 
 Mutant survivors
 ----------------

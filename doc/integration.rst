@@ -8,8 +8,10 @@ Metal5 over the SRAM macros, TopMetal1 and TopMetal2. The chip sees two
 clocks, two resets, the two streams and the register interface of the
 interface specification, a few test ports, and ten supply taps on TopMetal2.
 
-The figures below come from the release 2.1 layout of commit 870c34a. The
-slacks, power and IR drop are those of its sign-off run F5. The clock figures
+The figures below come from the release 2.3 layout, which keeps every cell
+and wire of releases 2.1 and 2.2 and fills the free sites of the rows with
+decap cells. The slacks, power and IR drop are those of its sign-off run F9,
+and equal release 2.1's (run F5) but for the static drop. The clock figures
 come from ``make clocks`` in the same run, and the port figures from its
 views, both with the parasitics of the views, which are extracted once and
 scaled by corner as sign-off scales them.
@@ -93,8 +95,10 @@ Design rules and fill
 ---------------------
 
 The block's GDS passes the kit's main and extra DRC rules with no waiver
-(``make drc-full``, the sign-off command's drc with the extra rules on). It
-holds no fill, and the kit's density rules were not run on it. The chip fills
+(``make drc-full``, the sign-off command's drc with the extra rules on). Its
+rows are full: decap cells take 90.7% of the free sites and plain fill cells
+the gaps between them. It holds no metal fill, and the kit's density rules
+were not run on it. The chip fills
 the block's area together with its own and checks density on the whole chip.
 Fill over the block must keep the kit's spacing to the block's own wires and
 straps, so the chip's fill step reads the block's GDS rather than the
@@ -296,7 +300,7 @@ power. That is 1.6% (19.2 mV at the typical 1.2 V) at the virus power as
 simulated, because static drop scales with current.
 
 The table below holds the drop of this layout at the typical corner (1.2 V),
-with the ten taps as the only sources. Sign-off's IR check (run F5) takes its
+with the ten taps as the only sources. Sign-off's IR check (run F9) takes its
 power from a simulation of the virus on the final netlist. The project's
 ``make ir-simulated`` does the same for both workloads: the routed netlist runs
 the sustained workload and the virus in the testbench, and every pin takes the
@@ -309,16 +313,19 @@ Workload and source            Rail     Power (mW)  Drop (mV)  Drop (%)  Limit (
 =============================  =======  ==========  =========  ========  =========
 sustained, simulated           ``VDD``  210.1       6.29       0.525     2.0
 sustained, simulated           ``VSS``  210.1       6.41       0.534     2.0
-virus, sign-off                ``VDD``  216.3       6.46       0.538     1.6
-virus, sign-off                ``VSS``  216.3       6.55       0.546     1.6
+virus, sign-off                ``VDD``  216.4       7.37       0.615     1.6
+virus, sign-off                ``VSS``  216.4       6.78       0.565     1.6
 virus x 1.25, simulated        ``VDD``  271.0       8.06       0.671     2.0
 virus x 1.25, simulated        ``VSS``  271.0       8.22       0.685     2.0
 =============================  =======  ==========  =========  ========  =========
 
-The sign-off rows are those of its release run F6 on the same layout. The
-simulated virus draws 216.8 mW in the
-project's run against sign-off's 216.3 mW, and the sustained workload 6.7 mW
-less than the virus, so the virus is the heavier load. The worst points of both
+The sign-off rows are those of run F9 on the release 2.3 layout. Sign-off's
+grid analysis joins the decap cells' supply pins to the rails and reads more
+drop with them (0.538% and 0.546% on the 2.2 layout), although their metal
+can only add to the rails'. The project's rows leave the decap cells out and
+equal 2.2's. The simulated virus draws 216.8 mW in the project's run against
+sign-off's 216.4 mW, and the sustained workload 6.7 mW less than the virus,
+so the virus is the heavier load. The worst points of both
 workloads lie about 260 um east of the ring column at mid-height, near
 (990, 965) um.
 
@@ -360,6 +367,60 @@ adds the toggles of every input of the lane multipliers' gates as if they
 never switched together (the run record "Virus power: sign-off against the IR
 script" measures it). Those figures are kept as an upper bound, not as the
 block's drop.
+
+Dynamic supply
+--------------
+
+The block's supply current is far from steady. At 1.25 times the virus power
+with glitches it peaks at about 1.6 A (typical corner) and 2.5 A (fast
+corner) within half a nanosecond of each clock edge, against a mean of about
+0.35 A and 0.4 A, because the flip-flops, the macros and the lane multipliers
+all draw their charge there. ``make ir-dynamic`` (run Y23,
+``runs/ir_dynamic.rst``) solves both rails of the block grid with ideal taps
+and the block's own capacitance. Its peak effective drop is 17.5% of the
+supply at the typical corner and 24.9% at the fast corner, at an output
+register on the east edge, and 9.4 to 14.8% in the lane groups, against the
+specification's 10%. The chip's grid, package and inductance come on top.
+
+Capacitance between the rails, as the block holds it, is 4.29 nF of decap cells
+(4.46 nF at the fast corner) and at least 0.64 nF of quiescent logic
+(``make decap-report``, specification section Decoupling capacitance). The
+heaviest kept virus cycle draws, at 1.25 times its current:
+
+====================  ============  ============  ===========  ===========  ============
+Region                Cycle (pC)    Above the     Decap (nF)   Logic (nF)   Held at 10%
+                                    mean (pC)                               (pC)
+====================  ============  ============  ===========  ===========  ============
+Ring column           523 / 609     242 / 387     0.495        0.057        66
+Lane group 0          296 / 330     177 / 237     0.300        0.084        46
+Lane group 1          288 / 324     173 / 231     0.363        0.083        54
+Lane group 2          296 / 328     178 / 237     0.321        0.082        48
+Lane group 3          309 / 341     180 / 242     0.344        0.082        51
+Store banks           296 / 390     165 / 264     1.417        0.041        175
+East logic            296 / 328     160 / 222     0.614        0.094        85
+Tracker and control   194 / 216     111 / 147     0.441        0.112        66
+====================  ============  ============  ===========  ===========  ============
+
+The first two columns give the typical and the fast corner. "Held at 10%" is
+the charge that the region's own capacitance gives up within a drop of 10% of
+the typical supply. The lane groups hold about a quarter of the charge that
+they draw above the cycle's mean, and the rest must come through the grid from
+the chip's decap and supply.
+
+Block power model
+~~~~~~~~~~~~~~~~~
+
+The views hold a model for the chip's own dynamic analysis
+(``build/xcorr/views/xcorr_power_model.txt``, written by ``make ir-dynamic``).
+It is plain text, one record a line, for each of the four cases (virus and
+sustained, typical and fast): each of the ten taps' currents in every 10 ps
+step of the four kept cycles with their warm-up, the block's capacitance
+between the rails by region (decap and measured logic), and the grid's
+resistance from the taps to each region, per rail. Its header explains every
+record. ``make check-views`` holds it to the run that wrote it (the hash of
+each solve's results, Kirchhoff's law at every step, the capacitance totals);
+CI, where ``make ir-dynamic`` does not run, prints that the model was not
+checked.
 
 Electromigration
 ----------------

@@ -241,6 +241,34 @@ power and the signal nets' 48.4%. Glitches add 18.4% to the virus (265.9 mW) and
 17.3% to the sustained workload (254.3 mW), nearly all in the lane multipliers,
 and at that power the drop is at most 0.823% and the worst current 48.4%.
 
+Release 2.3
+-----------
+
+Release 2.3 keeps the RTL, testbench, outline, macros, placement, clock tree,
+signal routing and limits of release 2.2, and changes only the fill of the rows
+and, where the dynamic drop would call for it, the grid.
+
+* Decap fill. The fill stage places the kit's decap cells in every run of free
+  sites that takes one and plain fill cells only in the gaps left (Power,
+  Decoupling capacitance). The sign-off command's frozen check, on a
+  configuration of its own, holds every other cell and wire to the 2.2 layout.
+* Dynamic supply drop. ``make ir-dynamic`` (outside CI, once a release) solves
+  both rails in one transient network with every cell's charge in time from
+  SDF-timed simulation and the measured capacitance between the rails, and
+  holds the peak drop at every cell to 10% of the corner's supply (Power,
+  Dynamic supply drop). It also writes the block power model of the views.
+
+As built: the release 2.3 layout holds 133,421 decap cells (4.29 nF at the
+typical corner) and every cell and wire of 2.2, and it is signed off by the
+sign-off command (runs F9 and F10). It misses the dynamic-drop target. At 1.25
+times the virus current the peak effective drop reaches 17.5% of the supply at
+the typical corner and 24.9% at the fast corner, and the sustained workload
+10.7% and 14.3%, worst at the east edge, where output registers stand on rail
+ends beyond the last rail stack. The lane groups reach 9.4 to 10.2% and 13.6
+to 14.8% under the virus (run Y23). No grid change was made in this release.
+The static analyses of the project leave the decap cells out of the grid,
+because the grid analysis reads more drop with their pins joined to the rails.
+
 Ring depth and back-pressure
 ----------------------------
 
@@ -1485,3 +1513,191 @@ its worst ratio, so the headroom is visible. A signal net's current reverses
 with every transition, and the DC average figure applied to its rectified
 average current is the conservative reading.
 
+
+Decoupling capacitance
+----------------------
+
+The flip-flops' clock pins and the macros' accesses draw their charge within a
+few hundred picoseconds of each clock edge, and the lane multipliers and their
+glitches within the next nanosecond or so. The block's own decoupling
+capacitance is the kit's decap cells, MOS capacitors between the rails
+(``sg13g2_decap_8`` of 7 sites with 2.84 um2 of gate, ``sg13g2_decap_4`` of 4
+sites with 1.42 um2), placed in the rows' free sites.
+
+The fill stage places them after the last detailed route, so the placement,
+the clock tree and every wire are those of release 2.2. It fills the rows with
+plain fill first and writes that layout out, which is the 2.2 layout byte for
+byte and the start of the frozen check (``make fill-frozen``). It then packs
+every run of free sites with the mix of the two cells that gives the most gate
+area and leaves plain fill only in the gaps that are left. A decap cell's own
+Metal1 reaches to within 0.13 um of its sides, against a Metal1 spacing of
+0.18 um, so the fill can refuse a site near a signal net's Metal1. The router
+keeps signals on Metal2 to Metal5 and lands on Metal1 only inside cell pins, so
+no such site exists here, and the kit's whole deck found no marker with decap
+in every free run (``runs/decap_fill.rst``).
+
+Each cell's capacitance between the rails is measured with ngspice from the
+kit's cell netlist and device models at the corners of the Liberty views
+(``make cell-capacitance``, decks in ``spice/``). The small-signal capacitance
+at 100 MHz is taken, flat within 1% from 10 to 100 MHz.
+
+=====================  ========  ========  ========  ========
+Cell                   Area um2  Typical   Slow      Fast
+=====================  ========  ========  ========  ========
+``sg13g2_decap_8``     12.70     35.47 fF  33.77 fF  36.87 fF
+``sg13g2_decap_4``     7.26      17.92 fF  17.07 fF  18.62 fF
+``sg13g2_sdfrbpq_1``   63.50     30.84 fF  30.22 fF  31.44 fF
+``sg13g2_xor2_1``      14.52     8.32 fF   8.09 fF   8.53 fF
+``sg13g2_nand2_1``     7.26      3.77 fF   3.68 fF   3.86 fF
+``sg13g2_inv_1``       5.44      2.34 fF   2.30 fF   2.38 fF
+=====================  ========  ========  ========  ========
+
+The typical corner is the kit's ``mos_tt`` at 1.20 V and 25 C, slow ``mos_ss``
+at 1.08 V and 125 C, and fast ``mos_ff`` at 1.32 V and -40 C. A decap cell gives
+about 12.5 fF per um2 of gate, or 2.8 fF per um2 of row. Logic that is not
+switching also holds charge between the rails, through its gate and junction
+capacitance. We count it only for the cells measured the same way, each in its
+quiescent states (the flip-flop in all eight states of clock, data and stored
+bit; the others in every input state, mean taken), which covers the flip-flops,
+the XOR and XNOR gates of the lane multipliers and the commonest small gates.
+All other cells and the macros count as none, so the block's capacitance is a
+lower bound, and so is every figure below that rests on it.
+
+The release 2.3 layout holds 108,430 ``sg13g2_decap_8`` and 24,991
+``sg13g2_decap_4`` cells, 1.559 mm2 of the 1.718 mm2 of free sites (run L23,
+``make decap-report``). Each cell takes the region of the nearest cells that
+belong to a unit, as in the dynamic drop below.
+
+=====================  =========  =========  ========  =========  =========
+Region                 decap_8    decap_4    mm2       nF typ     nF fast
+=====================  =========  =========  ========  =========  =========
+Ring column            12,612     2,647      0.179     0.495      0.514
+Lane group 0           6,905      3,051      0.110     0.300      0.311
+Lane group 1           8,681      3,060      0.133     0.363      0.377
+Lane group 2           7,524      3,005      0.117     0.321      0.333
+Lane group 3           8,189      3,003      0.126     0.344      0.358
+Store banks            38,649     2,584      0.510     1.417      1.473
+East logic             15,265     4,022      0.223     0.614      0.638
+Tracker and control    10,605     3,619      0.161     0.441      0.458
+Block                  108,430    24,991     1.559     4.294      4.464
+=====================  =========  =========  ========  =========  =========
+
+The store banks hold a third of it, in the rows beside the macros that the
+logic leaves empty.
+
+The free sites set how much decap fits. The lane array's rows are about 64%
+full, and its four groups hold 1.33 nF of decap at the typical corner. They
+draw about 1.2 nC a cycle at 1.25 times the virus power with glitches, 0.7 nC
+of it above the cycle's mean current, and their decap gives up 53 pC within a
+drop of 40 mV (1.33 nF x 40 mV), a few percent of a cycle's charge. The decap
+therefore smooths the edge pulses within the block, and the chip's own grid,
+decap and package supply the rest. The integration notes give the charge
+budget of each region for the chip.
+
+Dynamic supply drop
+-------------------
+
+Static IR averages the current over a whole window. The dynamic analysis
+(``make ir-dynamic``) follows the current through the heaviest cycles in steps
+of 10 ps and solves both rails together, so that the figure at a cell is its
+effective drop, ``VDD`` minus ``VSS`` there, against the ideal supply at the
+taps. It is the block grid's resistive peak drop with the block's own
+capacitance. The package, the chip's grid and their inductance are outside it
+and belong to the chip's analysis, for which the views carry a block power
+model (integration notes, Dynamic supply).
+
+The target is a peak effective drop of at most 10% of the corner's supply at
+every cell, static part included: 120 mV at the typical corner (1.20 V) and
+132 mV at the fast corner (1.32 V). It holds at 1.25 times the virus current
+and at the sustained workload's current, both with glitches, as the static
+limit does. The fast corner is judged because its cells switch in about 0.65
+times the typical time with about 1.1 times the charge, so the same cycle's
+peak current is about 1.7 times higher.
+
+Current in time
+~~~~~~~~~~~~~~~
+
+The current comes from the SDF-timed simulation of the routed netlist that
+``make glitch-power`` runs, with the inputs driven 4 ns after the edge. A first
+timed run over the glitch window (5,700 cycles) weighs every cycle by its
+register toggles, each weighted by the zero-delay power of the logic that the
+register drives, and by its macro accesses. The twelve heaviest cycles (at
+least three apart) and four random ones are then dumped in full with a warm-up
+cycle each, and the four of highest switched charge are kept. The fast corner
+takes the same cycles with the fast SDF.
+
+Every pin event in those cycles is charged at its cell and time as the power
+analysis charges it. An output transition carries half its net's capacitance
+(wire and pins) times the supply, and every pin carries its Liberty internal
+energy for its slew, load and when-state (the flip-flops' clock and data pins
+included). A macro's access energy sits on its clock pin and is spread over its
+clock-to-output time. Each event becomes a rectangular pulse centred on its
+time in the timed run, as wide as the full swing of its slew (the Liberty's
+20 to 80% slew over 0.6). Leakage is a constant current.
+
+Two readings of the Liberty differ. Evaluated at each event, the when-states
+charge 3.6% more than the timer in the virus window, because the timer weighs
+each state by its pins' duties as if they were independent (a D-pin glitch
+happens while the clock is high, for example), and because it gives the macros'
+read-data nets no activity. The current uses the timer's own weighting and
+leaves those nets out, so that it charges what the power analysis charges. A
+macro's access energy depends on its three enables together, and the timer's
+product of their duties differs from the accesses in the dump by up to 23%, so
+each macro's accesses keep their times and shares but are scaled to the
+timer's energy for that macro. Averaged over the kept cycles, each region's
+current must then match the timer's power of the same activity within 2%.
+
+Grid and capacitance
+~~~~~~~~~~~~~~~~~~~~
+
+The network of each rail is the one that the grid analysis itself writes for
+the layout (``write_pg_spice``), with the ten taps held at the ideal supply.
+The two rails are solved as one network, with each cell's capacitance between
+its own ``VDD`` and ``VSS`` nodes and its current drawn from one into the
+other. Solving each rail alone against a fixed reference would halve the
+decap's effect. Nodes without a load and with at most two links are eliminated
+exactly, which leaves 2.24 million of 3.67 million nodes. The solve is backward
+Euler at the 10 ps step with one factorization a case, and halving the step
+moves the peak by 1.3%. Each kept cycle starts 2 ns before its edge from the
+static solution there, which lies after the last glitches of the cycle before
+and many grid time constants ahead of the edge.
+
+The grid's resistance from the taps is 27 mOhm a rail for the block and 55 to
+88 mOhm a rail for each region (drawing in proportion to its own mean
+current). A lane group holds about 0.33 nF of decap and 0.08 nF of measured
+logic, so its own time constant is about 0.065 Ohm x 0.41 nF = 27 ps, and the
+block's about 0.027 Ohm x 4.9 nF = 0.13 ns. Both are shorter than the edge
+pulse, which lasts about 0.4 ns (the current's peak lies 2.1 to 2.2 ns after
+the port's edge at the typical corner, inside the registers' clock arrivals of
+1.37 to 2.43 ns plus their clock-to-output time). The peak is therefore mostly
+the resistive drop of the instantaneous current, and the decap cuts it only
+where its charge lies near the load.
+
+The method is proved on every run. An isolated node whose capacitance is read
+from the measured table as the solver reads it follows
+``I R (1 - exp(-t/RC))`` under a current step within 1%; with every capacitance
+set to zero each step equals the static solution of that instant's currents;
+each region's current matches the power analysis within 2%; the current's
+peaks fall at the SDF's clock arrivals; and a missing or unread input stops the
+run. Each proof was seen to fail on a bad input (``runs/ir_dynamic.rst``).
+
+Result and levers
+~~~~~~~~~~~~~~~~~
+
+Release 2.3 misses the target (run Y23, ``runs/ir_dynamic.rst``). With decap:
+
+=====================  ===============  ===============  ======================
+Case                   Typical          Fast             Lane groups (typ/fast)
+=====================  ===============  ===============  ======================
+Virus x 1.25           17.5% (210 mV)   24.9% (328 mV)   9.4-10.2% / 13.6-14.8%
+Sustained workload     10.7% (128 mV)   14.3% (189 mV)   7.3-7.8% / 10.5-11.9%
+=====================  ===============  ===============  ======================
+
+The worst cells stand at the east core edge, where the rails run up to 44 um
+beyond the last rail stack, and the lane groups follow from the grid's
+resistance and the edge current alone. The grid is the lever: rail stacks at
+both core edges, more cuts in the rail stacks over the lane array, and
+TopMetal2 straps over the lane array kept to TM2.bR. Each changes via sites on
+Metal2 to Metal4 or the top metals, so it means a new route and a new timing
+closure, which release 2.3 did not make. A lower placement density in the lane
+array would re-place the frozen layout and comes last.

@@ -33,7 +33,6 @@ close $handle
 # The ten TopMetal2 taps are the only sources, as in the other IR checks. Each rail also writes the current
 # of every grid segment for the electromigration check.
 if {$::env(GLITCH_GRID)} {
-  source scripts/grid_without_decap.tcl
   set_pdnsim_net_voltage -net VDD -voltage 1.2
   set_pdnsim_net_voltage -net VSS -voltage 0.0
   foreach net {VDD VSS} {

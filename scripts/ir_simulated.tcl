@@ -48,7 +48,6 @@ write_pin_activity $out/simulated_pins.tsv
 # The ten TopMetal2 taps are the only sources, and no set_layer_rc is read, as in the propagated analysis.
 # Each segment's current goes to the electromigration check, and so does the solver's own network, whose
 # via resistances give the cut count of every via connection.
-source scripts/grid_without_decap.tcl
 set_pdnsim_net_voltage -net VDD -voltage 1.2
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 foreach net {VDD VSS} {

@@ -311,21 +311,22 @@ static drop grows in proportion to current.
 =============================  =======  ==========  =========  ========  =========
 Workload and source            Rail     Power (mW)  Drop (mV)  Drop (%)  Limit (%)
 =============================  =======  ==========  =========  ========  =========
-sustained, simulated           ``VDD``  210.1       6.29       0.525     2.0
-sustained, simulated           ``VSS``  210.1       6.41       0.534     2.0
+sustained, simulated           ``VDD``  210.2       7.11       0.592     2.0
+sustained, simulated           ``VSS``  210.2       6.40       0.533     2.0
 virus, sign-off                ``VDD``  216.4       7.37       0.615     1.6
 virus, sign-off                ``VSS``  216.4       6.78       0.565     1.6
-virus x 1.25, simulated        ``VDD``  271.0       8.06       0.671     2.0
-virus x 1.25, simulated        ``VSS``  271.0       8.22       0.685     2.0
+virus x 1.25, simulated        ``VDD``  271.1       9.30       0.775     2.0
+virus x 1.25, simulated        ``VSS``  271.1       8.29       0.691     2.0
 =============================  =======  ==========  =========  ========  =========
 
-The sign-off rows are those of run F9 on the release 2.3 layout. Sign-off's
-grid analysis joins the decap cells' supply pins to the rails and reads more
-drop with them (0.538% and 0.546% on the 2.2 layout), although their metal
-can only add to the rails'. The project's rows leave the decap cells out and
-equal 2.2's. The simulated virus draws 216.8 mW in the project's run against
-sign-off's 216.4 mW, and the sustained workload 6.7 mW less than the virus,
-so the virus is the heavier load. The worst points of both
+The sign-off rows are those of run F9 and the simulated rows those of run F11,
+on the release 2.3 layout. The grid analysis joins the decap cells' supply
+pins to the rails and reads more drop with them (0.538% and 0.546% for
+sign-off on the 2.2 layout, 0.671% and 0.685% at 1.25 times the simulated
+virus), although their metal can only add to the rails'. The simulated virus
+draws 216.9 mW in the project's run against sign-off's 216.4 mW, and the
+sustained workload 6.7 mW less than the virus, so the virus is the heavier
+load. The worst points of both
 workloads lie about 260 um east of the ring column at mid-height, near
 (990, 965) um.
 
@@ -355,10 +356,11 @@ partial-product trees glitch. The virus stays the heavier load, by 11.5 mW.
 These are typical-corner figures, and each glitch is charged as a full
 transition, so they err high.
 
-With glitches the drop reads 0.804% (``VDD``) and 0.823% (``VSS``) at 1.25
-times the virus power (332.4 mW), and 0.622% and 0.639% under the sustained
-workload (254.3 mW), against the 2% limit. The worst points move into the lane
-array at mid-die, near (1114, 1024) and (1441, 809) um.
+With glitches the drop reads 0.921% (``VDD``) and 0.836% (``VSS``) at 1.25
+times the virus power (332.5 mW), and 0.715% and 0.650% under the sustained
+workload (254.4 mW), against the 2% limit (run G23; 0.804%, 0.823%, 0.622% and
+0.639% on the 2.2 layout, before the grid analysis saw the decap cells' pins).
+The worst points lie in the lane array at mid-die, near (1090, 881) um.
 
 The project's older IR script (``make ir-sustained``) lets the timer propagate
 the RTL registers' toggle rates through the logic instead. It reads 466 mW for
@@ -447,7 +449,10 @@ TopVia2                     5.2%          north-west ``VSS`` tap, two cuts
 Signal and clock nets       48.4%         a macro clock trunk, single Via1
 ==========================  ============  ==============================
 
-The grid ratios are at 1.25 times the virus power, 270.4 mW. The Metal4,
+On the release 2.3 layout the Metal1 figure reads 39.4% by the north-west
+``VDD`` tap (runs F9 and F11), because sign-off's grid analysis joins the decap
+cells' supply pins to the rails, and 65.5% with glitches (run G23); the other
+rows are unchanged. The grid ratios are at 1.25 times the virus power, 270.4 mW. The Metal4,
 Metal5 and TopVia1 peaks lie over the southernmost store macro, right under
 the south ``VSS`` tap at x = 2176.8 um, where that tap's current comes down
 through the macro's straps. Each tap's

@@ -266,8 +266,9 @@ the typical corner and 24.9% at the fast corner, and the sustained workload
 10.7% and 14.3%, worst at the east edge, where output registers stand on rail
 ends beyond the last rail stack. The lane groups reach 9.4 to 10.2% and 13.6
 to 14.8% under the virus (run Y23). No grid change was made in this release.
-The static analyses of the project leave the decap cells out of the grid,
-because the grid analysis reads more drop with their pins joined to the rails.
+The propagated bound of the static drop leaves the decap cells out of the
+grid, because the grid analysis reads more drop with their pins joined to the
+rails.
 
 Ring depth and back-pressure
 ----------------------------

@@ -186,3 +186,13 @@ virus with glitches (sum 277.0 mA a rail) and 30.1 to 56.4 mA under the sustaine
 The signal nets read as without glitches: the worst is the same macro clock net at 48.4%, because clock
 nets do not glitch, and the worst data net stays ``net40951`` at 11.1%. Nothing is near its limit, so no
 grid or routing change follows.
+
+Release 2.3
+-----------
+
+On the decap-filled layout (runs F9 and F11) ``make em-grid`` passes with its worst ratio at 39.4% on a
+Metal1 rail by the north-west ``VDD`` tap (32.1% in 2.2), read on sign-off's segment currents, whose grid
+analysis now joins the decap cells' supply pins to the rails; every other layer reads as in 2.2. At the
+power with glitches (run G23) the grid reads 65.5% (Metal1, same place) at 1.25 times the virus and 51.8%
+under the sustained workload, the taps 39.9 to 68.3 mA on ``VDD``, and ``make em-signal`` 48.4% as
+before.

@@ -459,3 +459,23 @@ What failed or went unchecked
   without delays``), a settling limit of 0.05 points, an IR limit of 0.7% (both virus rows over) and the two
   workloads' files swapped (``the sustained workload draws more than the virus with glitches``). The SDF check
   of the run logs failed on a log with one cell unmatched and on one with parse errors.
+
+Release 2.3: glitch power on the decap layout
+---------------------------------------------
+
+Run G23 is ``make glitch-power`` on the release 2.3 layout, from its own timed and zero-delay simulations
+in one call (90 minutes beside other work). The netlist differs from 2.2's only in the decap and fill
+cells, and the views' parasitics and SDF are equal net for net, so the power is 2.2's: the virus draws
+265.98 mW with glitches against 217.03 mW without (+18.41%), the sustained workload 254.44 against
+210.36 mW (+17.32%), and the virus stays the heavier load by 11.5 mW. Every register, clock-gate output
+and SRAM read toggled as without delays, and the settling rule held.
+
+The static drop with glitches reads 0.921% (``VDD``) and 0.836% (``VSS``) at 1.25 times the virus
+(332.5 mW), and 0.715% and 0.650% under the sustained workload, against 0.804%, 0.823%, 0.622% and
+0.639% on 2.2. The grid analysis joins the decap cells' supply pins to the rails and reads more drop with
+them (``runs/signoff_release.rst``, release 2.3); with the decap cells taken out, the same sessions gave
+2.2's figures exactly. The limit is 2%.
+
+The first call's grid electromigration step failed because it was given the sign-off report of run P23,
+whose decap cells stand elsewhere (Metal1 segments of their pins on no shape of this layout). It passed
+again in the last call with the report of run F10 (grid 65.5% on Metal1 by the north-west ``VDD`` tap at 1.25 times the virus with glitches, 51.8% sustained, against 46.1% in 2.2; signal 48.4%).

@@ -82,5 +82,7 @@ F8,30ab17b clean checkout after F7; signoff run --release,release sign-off,0.081
 D23,release 2.2 route checkpoint; ECO stage of d199f94 with decap cells in every free run (the layout that release 2.3 builds; DEF md5 1e00cbf73d7a); make drc-full: 862 rules 0 markers,DRC of the decap fill,0.067 (flow),0.000,0.043 (flow),0,0,1992667
 D23-B,as D23 with a 0.18 um clearance to signal Metal1 (1377 sites refused); its drc-full was stopped by the machine's memory; sign-off layout checks P23 passed (lvs power ir slack clocks routing grid macros electrical parasitics),decap trial,0.081 (func) 1.315 (shift),0.000,0.041,0,0,1992667
 F9,88c1311 clean checkout; make signoff with --record; SIGNOFF PASS; make ir-sustained failed (VDD 2.573% on the propagated bound with the decap cells' pins in the grid network),whole sign-off and own checks,0.081 (func) 1.315 (shift),0.000,0.041,0,0,1992667
-G23,release 2.3 layout in the working build of 098c340; make glitch-power from its own timed simulations (about 90 min); static grid without decap cells,glitch power; IR and EM with glitches,0.081 (func) 1.315 (shift),0.000,0.041,0,0,1992667
-Y23,release 2.3 layout in the working build of 098c340; make ir-dynamic (virus and sustained at typical and fast corners with and without decap); target missed (17.53% typical and 24.87% fast at 1.25 times the virus),dynamic supply drop,0.081 (func) 1.315 (shift),0.000,0.041,0,0,1992667
+G23,release 2.3 layout in the working build of 14e71a5; make glitch-power from its own timed simulations (about 90 min; sessions and EM again after the grid-analysis changes),glitch power; IR and EM with glitches,0.081 (func) 1.315 (shift),0.000,0.041,0,0,1992667
+Y23,release 2.3 layout in the working build (ir-dynamic scripts as in 14e71a5); make ir-dynamic (virus and sustained at typical and fast corners with and without decap); target missed (17.53% typical and 24.87% fast at 1.25 times the virus),dynamic supply drop,0.081 (func) 1.315 (shift),0.000,0.041,0,0,1992667
+F10,098c340 in the F9 checkout (sign-off inputs equal to the release commit 14e71a5); signoff run --release; SIGNOFF PASS 31 passed; record 20 of 20,release sign-off,0.081 (func) 1.315 (shift),0.000,0.041,0,0,1992667
+F11,14e71a5 in the F9 checkout after F10; make ir-simulated ir-sustained em-grid: all pass (bound 1.829/1.932% without the decap cells' pins),project checks changed by the release commit,0.081 (func) 1.315 (shift),0.000,0.041,0,0,1992667

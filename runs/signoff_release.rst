@@ -320,8 +320,8 @@ Sign-off of release 2.3
 Run F9 is ``make signoff`` on a clean checkout of commit ``88c1311`` with an empty build folder, the first
 commit whose flow builds the decap-filled layout. It built the layout of run D23 (DEF md5
 ``1e00cbf73d7a``; the GDS differs only in the date fields of its 360 structures) in 144 minutes beside
-other work. The release commit ``098c340`` keeps that flow and sign-off configuration; it adds ``make
-ir-dynamic`` and the change that takes the decap cells out of the project's static grid analyses.
+other work. The release commit ``14e71a5`` keeps that flow and sign-off configuration; it adds ``make
+ir-dynamic`` and the change that takes the decap cells out of the propagated bound's grid analysis.
 
 The sign-off command gave SIGNOFF PASS, 30 passed and 4 not applicable (``frozen``, ``rebuilt``,
 ``levels``, ``record``), with the figures of release 2.2 but for the power, which gains the decap cells'
@@ -352,10 +352,29 @@ north-west ``VDD`` tap, against 32.1% in 2.2, read on sign-off's currents with t
 
 In 2.2 the same bound read 1.829% on ``VDD`` and 1.932% on ``VSS``; here ``VSS`` was unchanged and ``VDD``
 rose by 41%. Taking the decap cells out of the analysis before the grid is solved gives 1.829% and 1.932%
-again (``scripts/grid_without_decap.tcl``, sourced by the project's three static grid analyses), which the
-release commit does. ``make glitch-power`` had failed the same way in its grid electromigration step
-(Metal1 segments of the decap cells' pins, which are no routed supply shape), and passed with the change.
+again (``scripts/grid_without_decap.tcl``), which the release commit does for the bound alone. A first
+version took them out of the simulated-power analyses too; their networks then no longer matched sign-off's
+currents, which the grid electromigration check reads, and it failed (3,090 ``VDD`` via rows not in the
+network), so those keep the decap cells as sign-off does. A first ``make glitch-power`` on this layout had
+failed its grid electromigration step for another reason: it was given the sign-off report of run P23, whose
+decap cells stand elsewhere.
 
-Run F10 is ``signoff run signoff/xcorr.toml --release`` on the release commit in the same checkout, and
-run F11 the project checks that the release commit changed (``make ir-simulated``, ``make ir-sustained``,
-``make em-grid``), there too, after F10.
+Run F10 is ``signoff run signoff/xcorr.toml --release`` on commit ``098c340`` in the same checkout, after
+F9 (35 minutes). That commit's sign-off inputs (flow, constraints, configuration and record) equal the
+release commit's, which changes only project scripts that the sign-off command does not read::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS xcorr: 31 passed; not applicable: frozen, rebuilt, levels
+
+Run F11 is the project checks that the release commit changed (``make ir-simulated``, ``make
+ir-sustained``, ``make em-grid``), on the release commit in the same checkout, after F10 (41 minutes, a
+first attempt having stopped when the disk filled). All three passed::
+
+    sustained    VDD      210.2     7.11   0.592    2.00  (1734, 1168) um
+    virus x1.25  VDD      271.1     9.30   0.775    2.00  (1727, 1169) um
+    ir-simulated: PASS
+    sustained  VDD      466.0    21.95   1.829    2.00  (1114, 1024) um
+    sustained  VSS      466.0    23.19   1.932    2.00  (1441, 816) um
+    ir-sustained: PASS
+    Metal1         39.4 VDD    537.36  2090.68      0.1417     0.26 um     0.360
+    em-grid: PASS

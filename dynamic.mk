@@ -219,8 +219,22 @@ $(foreach case,$(IR_DYNAMIC_CASES),$(foreach decap,with without,$(eval $(call ir
 
 IR_DYNAMIC_SOLVES := $(foreach case,$(IR_DYNAMIC_CASES),$(IR_DYNAMIC)/$(case)_with_decap.json $(IR_DYNAMIC)/$(case)_without_decap.json)
 
-.PHONY: decap-report ir-dynamic-solves ir-dynamic-proofs ir-dynamic
+.PHONY: decap-report ir-dynamic-solves ir-dynamic-proofs ir-dynamic-split ir-dynamic
 ir-dynamic-solves: $(IR_DYNAMIC_SOLVES)
+
+# Where the drop is taken
+# Each layer's share of the effective drop at the worst cell of the block and of each region, at the bin of
+# that cell's peak (static, without the decap), from the same networks and events as the solves.
+IR_SPLIT_CASES := virus_typical virus_fast
+ir_split_lefs = $(filter %.lef,$(IR_DYNAMIC_LEFS))
+ir-dynamic-split: $(foreach case,$(IR_SPLIT_CASES),$(IR_DYNAMIC)/$(case)_split.json)
+
+$(IR_DYNAMIC)/%_split.json: $(IR_DYNAMIC)/%_with_decap.json $(IR_DYNAMIC)/%/events.npz $(IR_DYNAMIC_NETWORK) \
+  scripts/ir_attribution.py scripts/ir_dynamic.py
+	OMP_NUM_THREADS=1 $(IR_DYNAMIC_PYTHON) scripts/ir_attribution.py --def $(POWER_DEF) --lef $(ir_split_lefs) \
+	  --network $(IR_DYNAMIC_NETWORK) --events $(IR_DYNAMIC)/$*/events.npz --result $< --out $@.new \
+	  > $(IR_DYNAMIC)/$*_split.log 2>&1 || { tail -20 $(IR_DYNAMIC)/$*_split.log; exit 1; }
+	@mv $@.new $@; grep -E "^worst|^ir-attribution" $(IR_DYNAMIC)/$*_split.log
 
 ir-dynamic-proofs: $(IR_DYNAMIC_NETWORK) $(IR_DYNAMIC)/virus_typical/events.npz $(IR_DYNAMIC_CAPACITANCE) scripts/ir_dynamic.py
 	$(ir_dynamic_run) prove $(ir_dynamic_inputs) --events $(IR_DYNAMIC)/virus_typical/events.npz \
@@ -235,6 +249,7 @@ ir-dynamic:
 	$(MAKE) --no-print-directory decap-report || status=1; \
 	$(MAKE) --no-print-directory -j3 -k ir-dynamic-solves || status=1; \
 	$(MAKE) --no-print-directory ir-dynamic-proofs || status=1; \
+	$(MAKE) --no-print-directory -j2 ir-dynamic-split || status=1; \
 	$(ir_dynamic_run) report --results $(IR_DYNAMIC) --def $(POWER_DEF) --maps $(IR_DYNAMIC_MAPS) \
 	  --model $(IR_DYNAMIC_MODEL) > $(IR_DYNAMIC)/report.rpt || status=1; cat $(IR_DYNAMIC)/report.rpt; \
 	$(PYTHON) scripts/check_power_model.py $(IR_DYNAMIC_MODEL) || status=1; \

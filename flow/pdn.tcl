@@ -45,8 +45,9 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $tap_width -spacing [expr {$ta
   -number_of_straps 5 -extend_to_boundary
 
 # TopMetal1 straps
-# Six slots of VDD and VSS straps lie between two feeder pairs. The odd slots are filled everywhere and the even
-# slots only west of the store, over the ring column and the lane array, where the virus current peaks.
+# Six slots of VDD and VSS straps lie between two feeder pairs, filled across the core, so that a rail meets a
+# stack of each net every 71 um (the odd slots alone, east of the lane array up to release 2.3, left store
+# channels and the tracker 142 um apart, and their rails took up to 92 mV at the fast corner's peak).
 # The VDD straps keep the places of the first routed grid, whose via stacks the channels were routed around.
 # Each VSS strap lies near the middle between two VDD straps, so that no rail runs much further to one net than
 # to the other. Exactly in the middle, two VSS straps crossed the east edge of a ring macro and of a store
@@ -55,43 +56,73 @@ set free_start [expr {$tap_offset + $tap_width / 2}]
 set free_length [expr {$period - $tap_offset - $tap_width}]
 set slot_gap [expr {($free_length - 6 * $topmetal1_pair) / 7}]
 set spacing [expr {$topmetal1_stagger - $topmetal1_width}]
-set slot_width [expr {$topmetal1_stagger + $topmetal1_width}]
+
+# The corridor between the two store columns carries their vertical wiring, and the global route once
+# overflowed at its east side, so the even slots leave it out. They also keep clear of the east pair.
 set store_west $core_ux
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
     set store_west [expr {min($store_west, [[$inst getBBox] xMin] / double($dbu))}]
   }
 }
+set corridor_west $store_west
+set corridor_east $core_ux
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+    set box [$inst getBBox]
+    if {[$box xMin] / double($dbu) < $store_west + 1} {
+      set corridor_west [expr {max($corridor_west, [$box xMax] / double($dbu))}]
+    } else {
+      set corridor_east [expr {min($corridor_east, [$box xMin] / double($dbu))}]
+    }
+  }
+}
+set east_pair_x [expr {$core_ux - 2 * $topmetal1_edge_width - $topmetal1_east_spacing}]
+set east_edge_west [expr {$east_pair_x - $topmetal1_edge_width / 2}]
+set even_straps {}
 for {set slot 1} {$slot <= 6} {incr slot} {
   set first [expr {$free_start + $slot * $slot_gap + ($slot - 1) * $topmetal1_pair}]
   if {$slot % 2} {
     add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -spacing $spacing \
       -pitch [grid_value $period] -offset [grid_value [expr {$first - $core_lx}]]
   } else {
-    set count [expr {int(floor(($store_west - $macro_halo - $slot_width - $first) / $period)) + 1}]
-    add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -spacing $spacing \
-      -pitch [grid_value $period] -offset [grid_value [expr {$first - $core_lx}]] -number_of_straps $count
+    for {set k 0} {$k < 6} {incr k} {
+      set x [expr {$first + $k * $period}]
+      set west [expr {$x - $topmetal1_width / 2}]
+      set east [expr {$x + $topmetal1_stagger + $topmetal1_width / 2}]
+      if {$west < $core_lx || $east > $east_edge_west - $topmetal1_edge_spacing} continue
+      if {$east > $corridor_west && $west < $corridor_east} continue
+      add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -spacing $spacing \
+        -pitch [grid_value $period] -offset [grid_value [expr {$x - $core_lx}]] -number_of_straps 1
+      lappend even_straps [grid_value $x]
+    }
   }
 }
+puts "pdn: even slots at [join $even_straps {, }] um (corridor [grid_value $corridor_west] to [grid_value $corridor_east] um left out)"
 
 # Edge pairs
 # Without them the rails west of the first slot ran 70 um to a VDD strap and 120 um to a VSS strap, and the
 # north end of the ring column took the worst drop of the block. The two straps of an edge pair lie side by
 # side, so that both nets reach the core edge.
-# The east pair stops half a strap short of the core edge, because the grid counts an offset to a strap's
-# centre but checks it against the core width as if it were the edge.
-set edge_pair [expr {2 * $topmetal1_width + $topmetal1_edge_spacing}]
-foreach x [list $core_lx [expr {$core_ux - $edge_pair - $topmetal1_width / 2}]] {
-  add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -spacing $topmetal1_edge_spacing \
-    -pitch [grid_value $period] -offset [grid_value [expr {$x - $core_lx + $topmetal1_width / 2}]] \
-    -number_of_straps 1
-}
+add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -spacing $topmetal1_edge_spacing \
+  -pitch [grid_value $period] -offset [grid_value [expr {$topmetal1_width / 2}]] -number_of_straps 1
+# The east pair is narrower, with VSS inside and VDD outside. With a VDD strap of 20 um 44 um from the core
+# edge, the correction's output registers there took the block's worst dynamic drop on the VDD rail ends
+# beyond it (Metal1 alone 170 mV of 358 mV at the fast corner's peak); the VDD strap now ends 5 um from the
+# edge. It stops half a strap short of the edge, because the grid counts an offset to a strap's centre but
+# checks it against the core width as if it were the edge. The grid's -nets option, which would add a lone
+# VDD strap at the edge, draws nothing in this tool.
+add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_edge_width -spacing $topmetal1_east_spacing \
+  -pitch [grid_value $period] -offset [grid_value [expr {$east_pair_x - $core_lx}]] -number_of_straps 1 \
+  -starts_with GROUND
 
 # The rails run east to west like Metal5, so they join TopMetal1 straight through a via stack. Metal5 carries
 # supply only over the macros.
 # A stack as wide as its strap would wall off the vertical tracks of Metal2 and Metal4 under every strap, so
-# the stack is four cuts wide. Eight cuts took a quarter off the worst drop, but then global routing
-# overflowed at the west edge of the east store column, and so did six.
+# the stack is eight cuts wide (3.3 um of a 20 um strap). Up to release 2.3 it was four: eight then took a
+# quarter off the static drop at placement, but the global route of that flow overflowed by one track at the
+# west edge of the east store column. At four cuts the stacks took about half of the lane groups' dynamic
+# drop at the fast corner's peak; at eight the routes of this flow close with no overflow or violation.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -49,17 +49,19 @@ set pin_layer_horizontal Metal3
 set rail_width 0.44
 set macro_metal5_width 2.0
 set macro_metal5_pitch 40.0
-# TopMetal1 and TopMetal2 carry no signals. Their straps cover up to 65% and 60% of the layers, under the
-# kit's density limit of 70%.
+# TopMetal1 and TopMetal2 carry no signals. Their straps cover 53% and 58% of the die, and up to 65% and 60%
+# locally, under the kit's density limit of 70%.
 set topmetal1_width 20.0
 set topmetal1_pair 56.0
 set topmetal1_stagger 42.0
 set topmetal1_edge_spacing 4.0
+set topmetal1_edge_width 10.0
+set topmetal1_east_spacing 2.0
 set topmetal2_width 24.0
 set topmetal2_pitch 80.0
 set tap_width 30.0
 set tap_offset 60.0
-set rail_via_columns 4
+set rail_via_columns 8
 
 # Placement
 set place_density 0.60

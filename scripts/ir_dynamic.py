@@ -227,7 +227,8 @@ def map_terminals(components, cells, rails, loaded):
 
     An instance in loaded (one that draws current or holds capacitance) must have a node of its own on every
     supply pin. Two instances without load may share a node: abutting fill cells in neighbouring rows put their
-    rail pins on the same point, and the solver makes one node of them."""
+    rail pins on the same point, and the solver makes one node of them, and so may an instance without load
+    and one with it."""
     terminals = {rail.name: defaultdict(list) for rail in rails}
     owners = {rail.name: defaultdict(list) for rail in rails}
     problems = []
@@ -256,8 +257,11 @@ def map_terminals(components, cells, rails, loaded):
             problems.append(f"{rail.name}: network node {node} belongs to no instance")
         if len(orphans) > 5:
             problems.append(f"{rail.name}: {len(orphans) - 5} more network nodes belong to no instance")
+        # A fill cell may share a node with an abutting cell that draws current (the release 2.3 layout has an
+        # antenna cell on the same VSS point as a filler): the node then carries that one cell's load. Two
+        # loaded instances on one node would merge their loads, and fail.
         shared = [(node, names) for node, names in owners[rail.name].items()
-                  if len(names) > 1 and any(name in loaded for name in names)]
+                  if sum(name in loaded for name in names) > 1]
         for node, names in shared[:5]:
             problems.append(f"{rail.name}: node {node} is mapped to {len(names)} instances ({', '.join(names[:3])})")
         if len(shared) > 5:

@@ -148,6 +148,9 @@ def main():
     parser.add_argument("--max-unknown", type=float, default=0.05)
     parser.add_argument("--openroad", default="openroad -threads 2 -no_init -exit")
     parser.add_argument("--sessions", type=int, default=4)
+    parser.add_argument("--power-after-failure", action="store_true",
+                        help="go on to the power, IR and EM of the windows after a failed function or timing check; "
+                             "the run still fails, and the figures stand beside that failure")
     parser.add_argument("--reuse-sessions", action="store_true",
                         help="keep the timer's reports of an earlier run on the same windows")
     parser.add_argument("--out", required=True)
@@ -265,12 +268,16 @@ def main():
             if limit is None or min(margins) < limit:
                 failed.append(f"{run}: {len(margins)} {check} violations at {cell}")
 
-    # A timed run that is wrong, or a layout that misses its timing, leaves no power figure worth reading.
+    # A timed run that is wrong, or a layout that misses its timing, leaves no power figure worth reading,
+    # unless GLITCH_FLAGS asks for the figures beside the failure to trace it.
     if failed:
         for line in failed:
             print(f"fail: {line}")
-        print("glitch-power: FAIL")
-        return 1
+        if not arguments.power_after_failure:
+            print("glitch-power: FAIL")
+            return 1
+        print("the figures below come from windows that failed the checks above (--power-after-failure)")
+        print()
 
     # Power
     if arguments.reuse_sessions:

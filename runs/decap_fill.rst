@@ -83,3 +83,27 @@ What was not checked
 
 Density was left out, as in every release: the chip fills the block's area. The macros are black boxes in
 the deck.
+
+Release 2.3 grid layout
+-----------------------
+
+The grid change after run Y23 (``runs/ir_dynamic.rst``) placed and routed the block anew, so the free sites
+moved. The fill stage put 108,112 ``sg13g2_decap_8`` and 24,994 ``sg13g2_decap_4`` cells into them (133,106,
+1.554 mm2, 4.28 nF typical, 4.45 nF fast; ``make decap-report`` in run Y23b). Run D23b is ``make drc-full``
+on that layout (DEF md5 ``493055767539``, GDS md5 ``ef4daa4e2158``): 862 rules, 0 markers, 81 minutes.
+``make fill-frozen`` in run F12 found no change against the plain-fill layout of the same run (20 of 20
+items).
+
+===================  ============  ============  ===========  ============
+Region               decap_8       decap_4       Area (mm2)   Typical (nF)
+===================  ============  ============  ===========  ============
+Ring column          12,658        2,538         0.179        0.495
+Lane group 0         6,924         3,028         0.110        0.300
+Lane group 1         8,571         3,149         0.132        0.360
+Lane group 2         7,534         2,970         0.117        0.320
+Lane group 3         8,248         3,019         0.127        0.347
+Store banks          38,730        2,637         0.511        1.421
+East logic           14,851        3,968         0.217        0.598
+Tracker and control  10,596        3,685         0.161        0.442
+Block                108,112       24,994        1.555        4.283
+===================  ============  ============  ===========  ============

@@ -196,3 +196,23 @@ analysis now joins the decap cells' supply pins to the rails; every other layer 
 power with glitches (run G23) the grid reads 65.5% (Metal1, same place) at 1.25 times the virus and 51.8%
 under the sustained workload, the taps 39.9 to 68.3 mA on ``VDD``, and ``make em-signal`` 48.4% as
 before.
+
+Release 2.3 grid layout (runs F12 and G23b)
+-------------------------------------------
+
+The grid of attempt DG3 (``runs/ir_dynamic.rst``) has rail stacks of eight cuts and TopMetal1 slots across the
+core. ``make em-grid`` in run F12 (1.25 times sign-off's virus power, 269.9 mW)::
+
+    Metal1         54.8 VDD    528.25  2067.66      0.2413     0.44 um     0.440
+    Metal4         13.3 VSS   1652.72  2037.86      0.7493     2.81 um     5.620
+    Metal5         27.1 VSS   2188.78    52.68      1.0820     2.00 um     4.000
+    TopMetal1      12.6 VSS    600.09  2099.96     56.6750    30.00 um   450.000
+    TopMetal2       4.7 VDD    990.16    42.68     17.8875    24.00 um   384.000
+    Via1            8.9 VDD    529.13  2090.18      0.2859      8 cuts     3.200       71.5
+    TopVia1        11.3 VSS   2188.36    52.68      0.3175      2 cuts     2.800       31.4
+    TopVia2         5.1 VSS    599.21  2108.67      1.0109      2 cuts    20.000       39.5
+    em-grid: PASS
+
+The Metal1 rail under the north-west ``VDD`` feeder rose from 39.4% (first 2.3 layout) to 54.8%; the stacks'
+ratio fell from 11.8% to 8.9% with twice the cuts. ``make em-signal``: 46.0% on ``macro_clock_ring_4_net``.
+With glitches (run G23b): grid 59.4%, signal 46.0%. Both checks pass.

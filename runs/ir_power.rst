@@ -479,3 +479,41 @@ them (``runs/signoff_release.rst``, release 2.3); with the decap cells taken out
 The first call's grid electromigration step failed because it was given the sign-off report of run P23,
 whose decap cells stand elsewhere (Metal1 segments of their pins on no shape of this layout). It passed
 again in the last call with the report of run F10 (grid 65.5% on Metal1 by the north-west ``VDD`` tap at 1.25 times the virus with glitches, 51.8% sustained, against 46.1% in 2.2; signal 48.4%).
+
+Release 2.3: glitch power on the grid layout
+--------------------------------------------
+
+Run G23b is ``make glitch-power`` on the release 2.3 layout built by commit ``2d02974`` (the grid of attempt
+DG3, placed and routed anew; DEF md5 ``493055767539``), from its own timed and zero-delay simulations, beside
+the release sign-off and ``make ir-dynamic``. It fails its function rule::
+
+    window              outputs  differ macro out  differ unknown nets  longer  most ps
+    virus first           13263       0      1536       0            0       0        0
+    sustained first       13263       0      1536       0        11465       2     6770
+    fail: sustained first: 2 nets stay unknown over a clock period longer than without delays
+
+Every register and SRAM read toggles as without delays in all four windows. At the start of the sustained
+window the tracker's pipeline is unknown in the four-state netlist (review R4-5), and two XNOR outputs of its
+datapath (``_007396_``, 11.78 us unknown, and ``_105097_``) stay unknown 6,770 and 6,669 ps longer than
+without delays, against the rule's one clock period of 6,667 ps; about 2,000 nets of the same cone clear
+6.2 to 6.6 ns later. Why their first known values arrive a cycle later with delays was not traced. The rule
+is kept, so the run fails. The figures below come from the same windows with
+``GLITCH_FLAGS=--power-after-failure`` (commit ``fa60db3``), which reports the power, IR and EM after a
+failed check and still fails::
+
+    group             timed     zero   glitch  share %  sign-off
+    Total            268.88   216.62    52.26    19.44    215.90     (virus)
+    Total            257.23   209.94    47.29    18.38              (sustained)
+    virus x1.25    VDD      336.1     8.98   0.748    2.00  (817, 1939) um, north west
+    virus x1.25    VSS      336.1     8.40   0.700    2.00  (1080, 885) um, centre
+    sustained      VDD      257.2     7.01   0.584    2.00  (817, 1939) um, north west
+    sustained      VSS      257.2     6.50   0.541    2.00  (1091, 884) um, centre
+    the virus is the heavier load (+11.6 mW)
+
+The lane groups hold 92.6% of the virus's glitch power and 96.9% of the sustained workload's, each with a
+glitch share of 32 to 34%; the settling rule holds (each unit within 1 point between the two windows, the
+correction 0.83 points). The SRAM ``$hold`` checks inside the windows stay within the SDF's limits (least margin 907 ps on the ring
+macros against their 517 ps, 970 ps on the store macros against 649 ps). The electromigration steps ran after the failure as separate calls of the
+same targets (``make em-grid`` with the glitch loads, ``make em-signal`` on the timed virus SAIF): grid 59.4%
+(Metal1, north-west ``VDD`` feeder), signal 46.0%, taps 42.3 to 66.2 mA on ``VDD`` and 47.2 to 71.5 mA on
+``VSS`` at 1.25 times the virus with glitches.

@@ -86,3 +86,10 @@ G23,release 2.3 layout in the working build of 14e71a5; make glitch-power from i
 Y23,release 2.3 layout in the working build (ir-dynamic scripts as in 14e71a5); make ir-dynamic (virus and sustained at typical and fast corners with and without decap); target missed (17.53% typical and 24.87% fast at 1.25 times the virus),dynamic supply drop,0.081 (func) 1.315 (shift),0.000,0.041,0,0,1992667
 F10,098c340 in the F9 checkout (sign-off inputs equal to the release commit 14e71a5); signoff run --release; SIGNOFF PASS 31 passed; record 20 of 20,release sign-off,0.081 (func) 1.315 (shift),0.000,0.041,0,0,1992667
 F11,14e71a5 in the F9 checkout after F10; make ir-simulated ir-sustained em-grid: all pass (bound 1.829/1.932% without the decap cells' pins),project checks changed by the release commit,0.081 (func) 1.315 (shift),0.000,0.041,0,0,1992667
+DG1,trial worktree of 5b3f46a with 2d02974's straps and four-cut rail stacks (even TopMetal1 slots across the core but for the store corridor; east edge pair 10 um with VDD outside); pdn to final; split of the dynamic drop at the release 2.3 peaks: worst 220.0 mV fast / 157.1 mV typical (static at the peak bins),dynamic-drop grid attempt,0.027 (flow),0.000,0.043 (flow),0,0 (router),1994891 (movable in the ECO stage)
+DG2,as DG1 with eight-cut rail stacks west of the store; worst 179.2 mV fast / 134.5 mV typical,dynamic-drop grid attempt,0.065 (flow),0.000,0.043 (flow),0,0 (router),1998645 (movable in the ECO stage)
+DG3,as DG1 with eight-cut rail stacks everywhere (2d02974's grid shape for shape; the release build has the same placement and routing); worst 153.1 mV fast / 120.6 mV typical,dynamic-drop grid attempt,0.032 (flow),0.000,0.046 (flow),0,0 (router),1994889 (movable in the ECO stage)
+F12,2d02974 clean checkout (grid of DG3; DEF md5 493055767539); make gds views final-picture then make signoff with --record (a first make signoff was killed by the machine's memory and discarded); SIGNOFF PASS 30 passed; every project check passed,whole sign-off and own checks,0.061 (func) 0.976 (shift),0.000,0.044,0,0,1994890
+D23b,release 2.3 grid layout in the working build of 2d02974 (same DEF and GDS as F12); make drc-full: 862 rules 0 markers (81 min),DRC with the kit's extra rules,0.061 (func) 0.976 (shift),0.000,0.044,0,0,1994890
+G23b,release 2.3 grid layout in the working build (glitch_power.py of fa60db3); make glitch-power: FAIL on its function rule (2 tracker nets unknown 6770 and 6669 ps longer than without delays against 6667); figures with --power-after-failure: virus 268.88 mW (+19.44%) sustained 257.23 mW (+18.38%); IR with glitches 0.748/0.700% and 0.584/0.541%; EM grid 59.4% signal 46.0%,glitch power; IR and EM with glitches,0.061 (func) 0.976 (shift),0.000,0.044,0,0,1994890
+Y23b,release 2.3 grid layout in the working build (ir_dynamic.py of 9e64e75); make ir-dynamic: typical met (virus 9.57% sustained 7.99%) fast missed (virus 13.55% sustained 11.81%),dynamic supply drop,0.061 (func) 0.976 (shift),0.000,0.044,0,0,1994890

@@ -378,3 +378,52 @@ first attempt having stopped when the disk filled). All three passed::
     ir-sustained: PASS
     Metal1         39.4 VDD    537.36  2090.68      0.1417     0.26 um     0.360
     em-grid: PASS
+
+Sign-off of the release 2.3 grid layout
+=======================================
+
+The dynamic supply drop of the first release 2.3 layout missed its target, and three grid attempts followed
+(``runs/ir_dynamic.rst``, DG1 to DG3). Commit ``2d02974`` builds the grid of DG3: even TopMetal1 slots
+across the core but for the store corridor, a narrow east edge pair with ``VDD`` outside, and rail stacks
+of eight cuts. The placer's routing estimate reads the grid's via stacks, so the block is placed, its clock
+trees built and routed anew by the same flow; the RTL, testbench, outline, macros, pins and limits are
+2.2's. Its layout has DEF md5 ``493055767539`` (GDS md5 ``ef4daa4e2158``), the same cells and nets as DG3.
+
+Run F12 is ``make signoff`` on a clean checkout of ``2d02974`` with an empty build folder, in two calls:
+``make gds views final-picture`` (12 minutes), and ``make signoff`` after it (79 minutes beside other work),
+a first call of ``make signoff`` having been stopped when the machine ran out of memory during its power
+check (the sign-off command's process was killed; that run was discarded and the build folder emptied
+again). The sign-off command gave SIGNOFF PASS, 30 passed and 4 not applicable (``frozen``, ``rebuilt``,
+``levels``, ``record``)::
+
+    PASS  lvs          11 of 11 items passed, 1587 s
+    PASS  drc          3 of 3 items passed, 1740 s
+    PASS  routing      5 of 5 items passed, 1844 s
+    PASS  ir           2 of 2 items passed, 2325 s
+          drop/VDD 0.46867 % (at most 1.6), 5.62 mV at u_ring_buffer.g_macro[3].u_sram.a_dout[10]$_DFF_P_
+          drop/VSS 0.45308 % (at most 1.6), 5.44 mV at _133365_
+    figures: power_mw=215.9 setup_slack_ns=0.061329 hold_slack_ns=0.044205 cell_area_um2=1.9949e+06
+    SIGNOFF PASS xcorr: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Setup slack is +0.061 ns in ``func`` and ``bist`` at the slow corner (+0.976 ns in ``shift``), hold +0.044
+ns at the fast corner, 215.9 mW, 0 router violations, 0 opens and shorts, 9.15 m of wire. The static drop
+fell from 0.615% to 0.469% on ``VDD`` with the stacks and slots. Every project check that followed passed:
+``make fill-frozen`` (20 of 20 items, no change against the plain-fill layout), ``make clocks`` (``lite_clk``
+against ``clk`` 0.161 ns slow, macro clock lead from 1.106 ns, clock-pin slew 134 ps typical), ``make
+timing`` (the flow's slack within 3 ps of sign-off), ``make stage-timing`` (within 30 ps; the ECO stage's
+own ``bist`` setup 29 ps under sign-off's), ``make check-views`` (14 checks), ``make checks`` (scan, reset,
+BIST, gates, tracker range, overrun, ``FRAMES``, equivalence, virus classes, frame pacing, TopMetal2 spacing
+with the closest wide pair 16 um apart, static IR on simulated power 0.447%/0.445% sustained and 0.574%/0.568%
+at 1.25 times the virus, and the propagated bound 1.386%/1.474% sustained and 1.405%/1.501% on the virus
+against 2.2's 1.829%/1.932%), ``make check-floorplan``, ``make em-signal`` (46.0% on a macro clock trunk)
+and ``make em-grid``::
+
+    Metal1         54.8 VDD    528.25  2067.66      0.2413     0.44 um     0.440
+    Metal5         27.1 VSS   2188.78    52.68      1.0820     2.00 um     4.000
+    TopMetal1      12.6 VSS    600.09  2099.96     56.6750    30.00 um   450.000
+    Via1            8.9 VDD    529.13  2090.18      0.2859      8 cuts     3.200       71.5
+    em-grid: PASS
+
+The grid's worst electromigration ratio rose from 39.4% to 54.8%, at the same place as in release 2.3: the
+Metal1 rail under the north-west ``VDD`` tap's feeder, whose stacks now have eight cuts. Why the rail there
+carries more was not traced; the limit holds.

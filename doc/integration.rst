@@ -336,35 +336,41 @@ Power with glitches
 Sign-off's power and the rows above count no glitches, because their activity
 comes from simulations without cell delays. ``make glitch-power`` runs the
 routed netlist with the layout's delays at the typical corner over the same
-5,700-cycle windows as a run without them (run G22, ``runs/ir_power.rst``).
-The chip should budget the block's supply from the figures with glitches:
+5,700-cycle windows as a run without them (run G23b on the release 2.3 layout,
+``runs/ir_power.rst``). On that layout the run fails its own function rule:
+two nets of the tracker's datapath stay unknown 6,770 and 6,669 ps longer than
+without delays at the start of the sustained window, against one clock period
+(6,667 ps), while every register and SRAM read toggles as without delays. The
+figures below come from the same windows beside that failure
+(``GLITCH_FLAGS=--power-after-failure``). The chip should budget the block's
+supply from the figures with glitches:
 
 =============  ===========  ===========  =============  =============
 Group (mW)     Virus        Virus, with  Sustained      Sustained,
                (no delays)  glitches     (no delays)    with glitches
 =============  ===========  ===========  =============  =============
-Sequential     95.3         109.0        92.6           104.7
-Combinational  52.3         87.5         49.6           81.6
-Clock          31.2         31.2         31.2           31.2
-Macros         38.2         38.2         36.8           36.8
-Total          216.9        265.9        210.3          254.3
+Sequential     95.3         109.7        92.6           105.4
+Combinational  52.4         90.2         49.7           84.2
+Clock          30.8         30.8         30.8           30.8
+Macros         38.2         38.2         36.8           36.9
+Total          216.6        268.9        209.9          257.2
 =============  ===========  ===========  =============  =============
 
-Glitches add 18.4% to the virus and 17.3% to the sustained workload, almost
-all of it (92.5% and 96.6%) in the four lane groups, whose multipliers'
-partial-product trees glitch. The virus stays the heavier load, by 11.5 mW.
+Glitches add 19.4% to the virus and 18.4% to the sustained workload, almost
+all of it (92.6% and 96.9%) in the four lane groups, whose multipliers'
+partial-product trees glitch. The virus stays the heavier load, by 11.6 mW.
 These are typical-corner figures, and each glitch is charged as a full
-transition, so they err high.
+transition, so they err high. On 2.2's layout (run G22) the totals were
+265.9 and 254.3 mW.
 
-With glitches the drop reads 0.921% (``VDD``) and 0.836% (``VSS``) at 1.25
-times the virus power (332.5 mW), and 0.715% and 0.650% under the sustained
-workload (254.4 mW), against the 2% limit (run G23; 0.804%, 0.823%, 0.622% and
-0.639% on the 2.2 layout, before the grid analysis saw the decap cells' pins).
-The worst points lie in the lane array at mid-die, near (1090, 881) um.
+With glitches the drop reads 0.748% (``VDD``) and 0.700% (``VSS``) at 1.25
+times the virus power (336.1 mW), and 0.584% and 0.541% under the sustained
+workload (257.2 mW), against the 2% limit (run G23b; 0.921% and 0.836% on the
+first release 2.3 layout, with 2.2's grid).
 
 The project's older IR script (``make ir-sustained``) lets the timer propagate
 the RTL registers' toggle rates through the logic instead. It reads 466 mW for
-the sustained workload and 1.93% of drop on ``VSS``, because the propagation
+the sustained workload and 1.47% of drop on ``VSS`` (1.93% on 2.2's grid), because the propagation
 adds the toggles of every input of the lane multipliers' gates as if they
 never switched together (the run record "Virus power: sign-off against the IR
 script" measures it). Those figures are kept as an upper bound, not as the
@@ -374,18 +380,20 @@ Dynamic supply
 --------------
 
 The block's supply current is far from steady. At 1.25 times the virus power
-with glitches it peaks at about 1.6 A (typical corner) and 2.5 A (fast
+with glitches it peaks at about 1.6 A (typical corner, run Y23) and 2.5 A (fast
 corner) within half a nanosecond of each clock edge, against a mean of about
 0.35 A and 0.4 A, because the flip-flops, the macros and the lane multipliers
-all draw their charge there. ``make ir-dynamic`` (run Y23,
+all draw their charge there. ``make ir-dynamic`` (run Y23b,
 ``runs/ir_dynamic.rst``) solves both rails of the block grid with ideal taps
-and the block's own capacitance. Its peak effective drop is 17.5% of the
-supply at the typical corner and 24.9% at the fast corner, at an output
-register on the east edge, and 9.4 to 14.8% in the lane groups, against the
-specification's 10%. The chip's grid, package and inductance come on top.
+and the block's own capacitance. Its peak effective drop is 9.6% of the
+supply at the typical corner and 13.5% at the fast corner, at a large buffer in
+the store channels, and 6.8 to 12.0% in the lane groups, against the
+specification's 10%, which the fast corner misses (the first release 2.3
+layout, on 2.2's grid, read 17.5% and 24.9%). The chip's grid, package and
+inductance come on top.
 
-Capacitance between the rails, as the block holds it, is 4.29 nF of decap cells
-(4.46 nF at the fast corner) and at least 0.64 nF of quiescent logic
+Capacitance between the rails, as the block holds it, is 4.28 nF of decap cells
+(4.45 nF at the fast corner) and at least 0.64 nF of quiescent logic
 (``make decap-report``, specification section Decoupling capacitance). The
 heaviest kept virus cycle draws, at 1.25 times its current:
 
@@ -393,14 +401,14 @@ heaviest kept virus cycle draws, at 1.25 times its current:
 Region                Cycle (pC)    Above the     Decap (nF)   Logic (nF)   Held at 10%
                                     mean (pC)                               (pC)
 ====================  ============  ============  ===========  ===========  ============
-Ring column           523 / 609     242 / 387     0.495        0.057        66
-Lane group 0          296 / 330     177 / 237     0.300        0.084        46
-Lane group 1          288 / 324     173 / 231     0.363        0.083        54
-Lane group 2          296 / 328     178 / 237     0.321        0.082        48
-Lane group 3          309 / 341     180 / 242     0.344        0.082        51
-Store banks           296 / 390     165 / 264     1.417        0.041        175
-East logic            296 / 328     160 / 222     0.614        0.094        85
-Tracker and control   194 / 216     111 / 147     0.441        0.112        66
+Ring column           522 / 606     252 / 395     0.495        0.057        66
+Lane group 0          300 / 334     179 / 241     0.300        0.084        46
+Lane group 1          295 / 330     175 / 236     0.360        0.084        53
+Lane group 2          300 / 336     177 / 238     0.320        0.084        48
+Lane group 3          318 / 350     187 / 250     0.347        0.082        52
+Store banks           301 / 396     164 / 261     1.421        0.039        175
+East logic            298 / 330     157 / 218     0.598        0.098        84
+Tracker and control   198 / 219     112 / 150     0.442        0.111        66
 ====================  ============  ============  ===========  ===========  ============
 
 The first two columns give the typical and the fast corner. "Held at 10%" is
@@ -438,47 +446,46 @@ rate in the virus window (``runs/em.rst``, runs E22-1 and E22-2).
 ==========================  ============  ==============================
 Layer                       Worst ratio   Where
 ==========================  ============  ==============================
-Metal1                      32.1%         a flip-flop's pin stub, east logic
-Metal4                      12.9%         south store macro's pin, under a tap
-Metal5                      26.8%         south store macro's strap, same place
-TopMetal1                   13.1%         feeder under the north-west ``VSS`` tap
-TopMetal2                   4.9%          strap beside the south-west ``VDD`` tap
-Via1 to Via4                12.0%         rail stack, north-west ``VDD`` tap
-TopVia1                     11.2%         south store macro's strap, two cuts
-TopVia2                     5.2%          north-west ``VSS`` tap, two cuts
-Signal and clock nets       48.4%         a macro clock trunk, single Via1
+Metal1                      54.8%         rail under the north-west ``VDD`` feeder
+Metal4                      13.3%         a store macro's pin, north side
+Metal5                      27.1%         south store macro's strap, under the south ``VSS`` tap
+TopMetal1                   12.6%         feeder under the north-west ``VSS`` tap
+TopMetal2                   4.7%          strap beside the south-west ``VDD`` tap
+Via1 to Via4                8.9%          rail stack (eight cuts), north-west ``VDD`` tap
+TopVia1                     11.3%         south store macro's strap, two cuts
+TopVia2                     5.1%          north-west ``VSS`` tap, two cuts
+Signal and clock nets       46.0%         a macro clock trunk, single Via1
 ==========================  ============  ==============================
 
-On the release 2.3 layout the Metal1 figure reads 39.4% by the north-west
-``VDD`` tap (runs F9 and F11), because sign-off's grid analysis joins the decap
-cells' supply pins to the rails, and 65.5% with glitches (run G23); the other
-rows are unchanged. The grid ratios are at 1.25 times the virus power, 270.4 mW. The Metal4,
-Metal5 and TopVia1 peaks lie over the southernmost store macro, right under
-the south ``VSS`` tap at x = 2176.8 um, where that tap's current comes down
-through the macro's straps. Each tap's
-current at that load is below, with the sustained workload's beside it. The
-chip's TopMetal2 feed must carry each tap's current to its own limits; the
-largest, 58.9 mA, is 15% of what the tap itself carries at 16 mA/um.
+These are the release 2.3 layout's figures (run F12); on 2.2's grid the Metal1
+rail read 32.1% (39.4% with the decap cells' pins joined), and the Via1 to Via4
+stacks, with four cuts, 12.0%. The grid ratios are at 1.25 times the virus
+power, 269.9 mW. The Metal5 and TopVia1 peaks lie over the southernmost store
+macro, right under the south ``VSS`` tap at x = 2176.8 um, where that tap's
+current comes down through the macro's straps. Each tap's current at that load
+is below, with the sustained workload's beside it. The chip's TopMetal2 feed
+must carry each tap's current to its own limits; the largest, 56.7 mA, is 15%
+of what the tap itself carries at 16 mA/um.
 
 =================  ==========  ==========  ==========  ==========
 Tap                VDD x1.25   VDD sust.   VSS x1.25   VSS sust.
 =================  ==========  ==========  ==========  ==========
-North, x = W/6     49.8 mA     38.8 mA     58.9 mA     45.9 mA
-North, x = W/2     40.9 mA     31.7 mA     45.1 mA     35.0 mA
-North, x = 5W/6    32.6 mA     25.1 mA     35.9 mA     27.6 mA
-South, x = W/3     56.0 mA     43.7 mA     46.0 mA     35.9 mA
-South, x = 2W/3    46.0 mA     35.7 mA     39.5 mA     30.6 mA
-Sum                225.3 mA    175.1 mA    225.3 mA    175.1 mA
+North, x = W/6     47.6 mA     37.2 mA     56.7 mA     44.2 mA
+North, x = W/2     41.3 mA     32.0 mA     46.7 mA     36.2 mA
+North, x = 5W/6    34.1 mA     26.3 mA     38.1 mA     29.4 mA
+South, x = W/3     53.7 mA     42.0 mA     43.9 mA     34.3 mA
+South, x = 2W/3    48.1 mA     37.3 mA     39.4 mA     30.6 mA
+Sum                224.8 mA    174.8 mA    224.8 mA    174.8 mA
 =================  ==========  ==========  ==========  ==========
 
 The taps do not share evenly: the west taps, nearest the ring column and the
-lane array, carry up to 1.8 times the east ones. With glitches (run G22) every
-ratio stays under half its limit: the grid's worst is 46.1% (a Metal1 rail
-beside the north-west ``VDD`` tap's rail stack) at 1.25 times the virus power
-with glitches, where the taps carry 39.8 to 73.1 mA (277.0 mA a rail), and the
-signal nets' worst is unchanged at 48.4%, since clock nets do not glitch. A
-chip feed sized for 75 mA a tap covers the block with glitches at 1.25 times
-the virus power.
+lane array, carry up to 1.6 times the east ones. With glitches (run G23b)
+every ratio stays under 60% of its limit: the grid's worst is 59.4% (the same
+Metal1 rail) at 1.25 times the virus power with glitches, where the taps carry
+42.3 to 66.2 mA on ``VDD`` and 47.2 to 71.5 mA on ``VSS`` (280.1 mA a rail),
+and the signal nets' worst is unchanged at 46.0%, since clock nets do not
+glitch. A chip feed sized for 75 mA a tap covers the block with glitches at
+1.25 times the virus power.
 
 Views
 =====

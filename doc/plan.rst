@@ -258,17 +258,17 @@ and, where the dynamic drop would call for it, the grid.
   holds the peak drop at every cell to 10% of the corner's supply (Power,
   Dynamic supply drop). It also writes the block power model of the views.
 
-As built: the release 2.3 layout holds 133,421 decap cells (4.29 nF at the
-typical corner) and every cell and wire of 2.2, and it is signed off by the
-sign-off command (runs F9 and F10). It misses the dynamic-drop target. At 1.25
-times the virus current the peak effective drop reaches 17.5% of the supply at
-the typical corner and 24.9% at the fast corner, and the sustained workload
-10.7% and 14.3%, worst at the east edge, where output registers stand on rail
-ends beyond the last rail stack. The lane groups reach 9.4 to 10.2% and 13.6
-to 14.8% under the virus (run Y23). No grid change was made in this release.
-The propagated bound of the static drop leaves the decap cells out of the
-grid, because the grid analysis reads more drop with their pins joined to the
-rails.
+As built: the release 2.3 layout holds 133,106 decap cells (4.28 nF at the
+typical corner) and is signed off by the sign-off command (runs F12 and F13).
+The first layout of the release, with 2.2's grid, missed the dynamic-drop
+target at 17.5% typical and 24.9% fast (run Y23); the grid then gained TopMetal1
+slots across the core, a narrow east edge pair and eight-cut rail stacks, which
+placed and routed the block anew. At 1.25 times the virus the peak effective
+drop is now 9.6% at the typical corner and 13.5% at the fast corner, and under
+the sustained workload 8.0% and 11.8% (run Y23b): the fast corner misses the
+target. The propagated bound of the static drop leaves the decap cells out of
+the grid, because the grid analysis reads more drop with their pins joined to
+the rails.
 
 Ring depth and back-pressure
 ----------------------------
@@ -1382,12 +1382,18 @@ running north to south and TopMetal2 straps running east to west. The Metal5
 straps cross the macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4
 and stay within each macro's footprint, which leaves the channels' Metal5
 tracks to signals. Signals use nothing above Metal5, so TopMetal1 and
-TopMetal2 carry supply alone. Their straps are 20 um and 24 um wide (about 65%
-and 60% of the layers, under the 70% density limit), each ``VSS`` strap
-42 um east of its ``VDD`` strap, with a pair along the west and east core
-edges. The rails join TopMetal1 through via stacks only four cuts wide, so the
-stacks leave most Metal2 and Metal4 tracks to signals. The run record
-``runs/grid_ir.rst`` gives the drops that set these widths. TopMetal2 shapes wider than 5 um keep 5 um apart where they
+TopMetal2 carry supply alone. Their straps are 20 um and 24 um wide (53% and
+58% of the die, up to about 65% and 60% locally, under the 70% density limit),
+each ``VSS`` strap 42 um east of its ``VDD`` strap. Six slots of straps lie
+between two feeder pairs across the whole core, but for the corridor between
+the two store columns, so that a rail meets a stack of each net every 71 um.
+A pair of 20 um straps runs along the west core edge, and a pair of 10 um
+straps along the east edge with ``VDD`` outside, ending 5 um from it. The rails
+join TopMetal1 through via stacks eight cuts wide (3.3 um of a 20 um strap),
+which leave most Metal2 and Metal4 tracks to signals. The run record
+``runs/grid_ir.rst`` gives the static drops that set the widths, and
+``runs/ir_dynamic.rst`` the dynamic drops that set the slots across the core,
+the east pair and the eight cuts (release 2.3). TopMetal2 shapes wider than 5 um keep 5 um apart where they
 run side by side for more than 50 um (the kit's rule TM2.bR), in straps and
 rings alike. The grid is as dense over the ring column and the south-west as
 over the lane array.
@@ -1526,9 +1532,10 @@ capacitance is the kit's decap cells, MOS capacitors between the rails
 sites with 1.42 um2), placed in the rows' free sites.
 
 The fill stage places them after the last detailed route, so the placement,
-the clock tree and every wire are those of release 2.2. It fills the rows with
-plain fill first and writes that layout out, which is the 2.2 layout byte for
-byte and the start of the frozen check (``make fill-frozen``). It then packs
+the clock tree and every wire are those of the routed layout. It fills the rows
+with plain fill first and writes that layout out, which is the start of the
+frozen check (``make fill-frozen``; on the first release 2.3 layout it was the
+2.2 layout byte for byte). It then packs
 every run of free sites with the mix of the two cells that gives the most gate
 area and leaves plain fill only in the gaps that are left. A decap cell's own
 Metal1 reaches to within 0.13 um of its sides, against a Metal1 spacing of
@@ -1564,23 +1571,24 @@ the XOR and XNOR gates of the lane multipliers and the commonest small gates.
 All other cells and the macros count as none, so the block's capacitance is a
 lower bound, and so is every figure below that rests on it.
 
-The release 2.3 layout holds 108,430 ``sg13g2_decap_8`` and 24,991
-``sg13g2_decap_4`` cells, 1.559 mm2 of the 1.718 mm2 of free sites (run L23,
-``make decap-report``). Each cell takes the region of the nearest cells that
-belong to a unit, as in the dynamic drop below.
+The release 2.3 layout holds 108,112 ``sg13g2_decap_8`` and 24,994
+``sg13g2_decap_4`` cells, 1.555 mm2 of free sites (run Y23b, ``make
+decap-report``; the first layout of the release, on 2.2's placement, held
+108,430 and 24,991, 4.294 nF). Each cell takes the region of the nearest cells
+that belong to a unit, as in the dynamic drop below.
 
 =====================  =========  =========  ========  =========  =========
 Region                 decap_8    decap_4    mm2       nF typ     nF fast
 =====================  =========  =========  ========  =========  =========
-Ring column            12,612     2,647      0.179     0.495      0.514
-Lane group 0           6,905      3,051      0.110     0.300      0.311
-Lane group 1           8,681      3,060      0.133     0.363      0.377
-Lane group 2           7,524      3,005      0.117     0.321      0.333
-Lane group 3           8,189      3,003      0.126     0.344      0.358
-Store banks            38,649     2,584      0.510     1.417      1.473
-East logic             15,265     4,022      0.223     0.614      0.638
-Tracker and control    10,605     3,619      0.161     0.441      0.458
-Block                  108,430    24,991     1.559     4.294      4.464
+Ring column            12,658     2,538      0.179     0.495      0.514
+Lane group 0           6,924      3,028      0.110     0.300      0.312
+Lane group 1           8,571      3,149      0.132     0.360      0.375
+Lane group 2           7,534      2,970      0.117     0.320      0.333
+Lane group 3           8,248      3,019      0.127     0.347      0.360
+Store banks            38,730     2,637      0.511     1.421      1.477
+East logic             14,851     3,968      0.217     0.598      0.621
+Tracker and control    10,596     3,685      0.161     0.442      0.459
+Block                  108,112    24,994     1.555     4.283      4.452
 =====================  =========  =========  ========  =========  =========
 
 The store banks hold a third of it, in the rows beside the macros that the
@@ -1663,16 +1671,17 @@ moves the peak by 1.3%. Each kept cycle starts 2 ns before its edge from the
 static solution there, which lies after the last glitches of the cycle before
 and many grid time constants ahead of the edge.
 
-The grid's resistance from the taps is 27 mOhm a rail for the block and 55 to
-88 mOhm a rail for each region (drawing in proportion to its own mean
-current). A lane group holds about 0.33 nF of decap and 0.08 nF of measured
-logic, so its own time constant is about 0.065 Ohm x 0.41 nF = 27 ps, and the
-block's about 0.027 Ohm x 4.9 nF = 0.13 ns. Both are shorter than the edge
-pulse, which lasts about 0.4 ns (the current's peak lies 2.1 to 2.2 ns after
-the port's edge at the typical corner, inside the registers' clock arrivals of
-1.37 to 2.43 ns plus their clock-to-output time). The peak is therefore mostly
-the resistive drop of the instantaneous current, and the decap cuts it only
-where its charge lies near the load.
+The grid's resistance from the taps (run Y23b) is 23 mOhm a rail for the block
+and 32 to 54 mOhm a rail for each region (drawing in proportion to its own mean
+current); on 2.2's grid it was 27 and 55 to 88 mOhm. A lane group holds about
+0.33 nF of decap and 0.08 nF of measured logic, so its own time constant is
+about 0.048 Ohm x 0.41 nF = 20 ps, and the block's about 0.023 Ohm x 4.9 nF =
+0.11 ns. Both are shorter than the edge pulse, which lasts about 0.4 ns (on the
+first layout the current's peak lay 2.1 to 2.2 ns after the port's edge at the
+typical corner, inside the registers' clock arrivals plus their clock-to-output
+time). The peak
+is therefore mostly the resistive drop of the instantaneous current, and the
+decap cuts it only where its charge lies near the load.
 
 The method is proved on every run. An isolated node whose capacitance is read
 from the measured table as the solver reads it follows
@@ -1685,20 +1694,32 @@ run. Each proof was seen to fail on a bad input (``runs/ir_dynamic.rst``).
 Result and levers
 ~~~~~~~~~~~~~~~~~
 
-Release 2.3 misses the target (run Y23, ``runs/ir_dynamic.rst``). With decap:
+The first release 2.3 layout (2.2's grid) missed the target at 17.5% typical and
+24.9% fast at 1.25 times the virus (run Y23), worst at the east core edge, where
+the rails ran up to 44 um beyond the last rail stack. ``make ir-dynamic-split``
+splits a cell's drop into the layers' shares (the drop at a node of a resistive
+network with grounded taps is the sum over its resistors of R times the
+resistor's current under the load times its current under a unit load drawn at
+that node, so the shares add up exactly). It put most of the drop on the rail
+ends and the four-cut rail stacks, and three grid attempts followed
+(``runs/ir_dynamic.rst``): TopMetal1 slots across the core and a narrow east
+edge pair with ``VDD`` outside (DG1), with eight-cut stacks west of the store
+(DG2), and with eight-cut stacks everywhere (DG3). The release builds DG3
+(section Routing and grid). With decap (run Y23b):
 
 =====================  ===============  ===============  ======================
 Case                   Typical          Fast             Lane groups (typ/fast)
 =====================  ===============  ===============  ======================
-Virus x 1.25           17.5% (210 mV)   24.9% (328 mV)   9.4-10.2% / 13.6-14.8%
-Sustained workload     10.7% (128 mV)   14.3% (189 mV)   7.3-7.8% / 10.5-11.9%
+Virus x 1.25           9.6% (115 mV)    13.5% (179 mV)   6.8-9.6% / 10.1-12.0%
+Sustained workload     8.0% (96 mV)     11.8% (156 mV)   5.5-8.0% / 8.1-11.8%
 =====================  ===============  ===============  ======================
 
-The worst cells stand at the east core edge, where the rails run up to 44 um
-beyond the last rail stack, and the lane groups follow from the grid's
-resistance and the edge current alone. The grid is the lever: rail stacks at
-both core edges, more cuts in the rail stacks over the lane array, and
-TopMetal2 straps over the lane array kept to TM2.bR. Each changes via sites on
-Metal2 to Metal4 or the top metals, so it means a new route and a new timing
-closure, which release 2.3 did not make. A lower placement density in the lane
-array would re-place the frozen layout and comes last.
+The typical corner meets the target and the fast corner does not. Its worst
+cells are large repair buffers in the store channels and in the corridor
+between the store columns, where the even slots are left out, and lane group 2
+on the south edge. The rail ends still take the largest share there (89 of
+196 mV at the worst buffer in the split), the rail stacks, TopMetal1 and the
+taps' spreading the rest. The levers left are slots in the corridor, wider top
+metals within the 70% density, and decap or smaller drivers beside the large
+buffers, which changes placement; the chip's decap and package come on top of
+this block-level figure.

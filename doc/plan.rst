@@ -244,14 +244,18 @@ and at that power the drop is at most 0.823% and the worst current 48.4%.
 Release 2.3
 -----------
 
-Release 2.3 keeps the RTL, testbench, outline, macros, placement, clock tree,
-signal routing and limits of release 2.2, and changes only the fill of the rows
-and, where the dynamic drop would call for it, the grid.
+Release 2.3 keeps the RTL, testbench, outline, macros, pins and limits of
+release 2.2, and changes the fill of the rows and, where the dynamic drop called
+for it, the grid. The plan was to keep 2.2's placement, clock tree and signal
+routing as well; the grid change (more rail stacks) is read by the placer's
+routing estimate, so the released block is placed, clock-treed and routed anew
+by the same flow, and signed off again.
 
 * Decap fill. The fill stage places the kit's decap cells in every run of free
   sites that takes one and plain fill cells only in the gaps left (Power,
   Decoupling capacitance). The sign-off command's frozen check, on a
-  configuration of its own, holds every other cell and wire to the 2.2 layout.
+  configuration of its own, holds every other cell and wire to the plain-fill
+  layout of the same run.
 * Dynamic supply drop. ``make ir-dynamic`` (outside CI, once a release) solves
   both rails in one transient network with every cell's charge in time from
   SDF-timed simulation and the measured capacitance between the rails, and

@@ -93,3 +93,4 @@ F12,2d02974 clean checkout (grid of DG3; DEF md5 493055767539); make gds views f
 D23b,release 2.3 grid layout in the working build of 2d02974 (same DEF and GDS as F12); make drc-full: 862 rules 0 markers (81 min),DRC with the kit's extra rules,0.061 (func) 0.976 (shift),0.000,0.044,0,0,1994890
 G23b,release 2.3 grid layout in the working build (glitch_power.py of fa60db3); make glitch-power: FAIL on its function rule (2 tracker nets unknown 6770 and 6669 ps longer than without delays against 6667); figures with --power-after-failure: virus 268.88 mW (+19.44%) sustained 257.23 mW (+18.38%); IR with glitches 0.748/0.700% and 0.584/0.541%; EM grid 59.4% signal 46.0%,glitch power; IR and EM with glitches,0.061 (func) 0.976 (shift),0.000,0.044,0,0,1994890
 Y23b,release 2.3 grid layout in the working build (ir_dynamic.py of 9e64e75); make ir-dynamic: typical met (virus 9.57% sustained 7.99%) fast missed (virus 13.55% sustained 11.81%),dynamic supply drop,0.061 (func) 0.976 (shift),0.000,0.044,0,0,1994890
+F13,bfbed5d in the F12 checkout (sign-off inputs of 2d02974 and F12's record); signoff run --release; SIGNOFF PASS 31 passed; record 20 of 20 (45 min),release sign-off,0.061 (func) 0.976 (shift),0.000,0.044,0,0,1994890

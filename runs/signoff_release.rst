@@ -427,3 +427,15 @@ and ``make em-grid``::
 The grid's worst electromigration ratio rose from 39.4% to 54.8%, at the same place as in release 2.3: the
 Metal1 rail under the north-west ``VDD`` tap's feeder, whose stacks now have eight cuts. Why the rail there
 carries more was not traced; the limit holds.
+
+Run F13 is ``signoff run signoff/xcorr.toml --release`` on commit ``bfbed5d`` in the same checkout, after F12
+(45 minutes, beside a CI rehearsal). That commit adds F12's record and the two script changes of the
+dynamic-drop and glitch-power runs, which the sign-off command does not read::
+
+    PASS  faults       5 of 5 items passed, 9 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS xcorr: 31 passed; not applicable: frozen, rebuilt, levels
+
+A rehearsal of CI on commit ``af0e727`` (``.ci/run`` on a clean clone with an empty HOME, beside F13) passed
+20 of 20 steps in 32.9 minutes: flow 603 s, layout sign-off 1,261 s (1,804 s in the rehearsal of the first
+2.3 layout), equivalence 248 s.

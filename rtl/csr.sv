@@ -46,7 +46,7 @@ module csr
   // event toggles from the core
   input  logic                              frame_toggle,
   input  logic                              overrun_toggle,
-  input  logic                              framing_toggle,
+  input  logic [1:0]                        framing_toggle,
   input  logic                              tracker_toggle,
   input  logic                              truncated_toggle,
 
@@ -252,7 +252,7 @@ module csr
 
   assign event_toggle[IRQ_FRAME] = frame_toggle;
   assign event_toggle[IRQ_OVERRUN] = overrun_toggle;
-  assign event_toggle[IRQ_FRAMING] = framing_toggle;
+  assign event_toggle[IRQ_FRAMING] = framing_toggle[0];
   assign event_toggle[IRQ_TRACKER] = tracker_toggle;
   assign event_toggle[IRQ_TRUNCATED] = truncated_toggle;
 
@@ -267,6 +267,26 @@ module csr
   end
 
   assign event_seen = crossing_live ? (event_toggle ^ event_sampled) : '0;
+
+  // second framing toggle
+  // Framing errors can come one a clk cycle, two in a lite_clk period, so each toggle carries every
+  // other one and the counter can add two at an edge.
+  logic framing_second_sampled;
+  logic framing_second_seen;
+  logic [EVENTS-1:0] event_hit;
+
+  always_ff @(posedge lite_clk or negedge lite_rst_n) begin
+    if (!lite_rst_n) begin
+      framing_second_sampled <= 1'b0;
+    end else if (!crossing_live) begin
+      framing_second_sampled <= 1'b0;
+    end else begin
+      framing_second_sampled <= framing_toggle[1];
+    end
+  end
+
+  assign framing_second_seen = crossing_live & (framing_toggle[1] ^ framing_second_sampled);
+  assign event_hit = event_seen | (EVENTS'(framing_second_seen) << IRQ_FRAMING);
 
   // event counters
   logic [15:0] frames;
@@ -288,7 +308,7 @@ module csr
     end else begin
       frames <= frames + 16'(event_seen[IRQ_FRAME]);
       overruns <= overruns + 16'(event_seen[IRQ_OVERRUN]);
-      framing_errors <= framing_errors + 16'(event_seen[IRQ_FRAMING]);
+      framing_errors <= framing_errors + 16'(event_seen[IRQ_FRAMING]) + 16'(framing_second_seen);
       tracker_updates <= tracker_updates + 16'(event_seen[IRQ_TRACKER]);
     end
   end
@@ -306,7 +326,7 @@ module csr
       irq_enable <= '0;
       irq <= 1'b0;
     end else begin
-      irq_status <= (irq_status & ~irq_cleared) | event_seen;
+      irq_status <= (irq_status & ~irq_cleared) | event_hit;
       if (write_irq_enable) begin
         irq_enable <= w_data[EVENTS-1:0];
       end

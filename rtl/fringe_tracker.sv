@@ -620,7 +620,14 @@ module fringe_tracker
 
   assign unit_error = error_sum[unit[1:0]];
   assign site_error = ANGLE_W'($signed(unit_error) >>> 2);
-  assign gain = (loop_gain > 5'd16) ? 5'd16 : loop_gain;
+
+  // one gain for the whole update, taken with the beacon
+  always_ff @(posedge track_clk) begin
+    if (state == TRACK_START) begin
+      gain <= (loop_gain > 5'd16) ? 5'd16 : loop_gain;
+    end
+  end
+
   assign scaled_error = site_error * $signed({1'b0, gain});
 
   // site phases, read in the lite domain: synchronous clear only

@@ -38,7 +38,7 @@ module ingress
   input  logic                                batch_end,
 
   // event toggle, read in the lite_clk domain
-  output logic                                framing_toggle
+  output logic [1:0]                          framing_toggle
 );
 
   localparam int BEAT_W = 2 * CHANNEL_W;
@@ -47,7 +47,6 @@ module ingress
   localparam int AHEAD_W = ADDR_W + 2;
   localparam int RING_BOUND = RING_DEPTH - HISTORY_SETS;
   localparam int FILL_W = $clog2(BATCH_SETS);
-  localparam int BACKLOG_W = 4;
 
   // port framing
   logic                    accept;
@@ -181,38 +180,22 @@ module ingress
     end
   end
 
-  // framing errors leave as toggles, at most one flip every second cycle
-  logic                 framing_error;
-  logic [BACKLOG_W-1:0] framing_backlog;
-  logic                 framing_rest;
-  logic                 framing_flip;
+  // framing errors leave on two toggles, flipped in turn
+  // A lite_clk period holds two clk cycles, each of which can end a bad set, so a single toggle
+  // would lose every second error of a burst. Taking the toggles in turn gives each error its own.
+  logic framing_error;
+  logic framing_turn;
 
   assign framing_error = set_short | set_long;
-  assign framing_flip = (framing_backlog != '0) & ~framing_rest;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      framing_backlog <= '0;
-      framing_rest <= 1'b0;
-    end else if (!lite_alive) begin
-      framing_backlog <= '0;
-      framing_rest <= 1'b0;
-    end else begin
-      framing_rest <= framing_flip;
-      if (framing_error && !framing_flip && (framing_backlog != '1)) begin
-        framing_backlog <= framing_backlog + 1'b1;
-      end else if (!framing_error && framing_flip) begin
-        framing_backlog <= framing_backlog - 1'b1;
-      end
-    end
-  end
 
   // Read in the lite_clk domain, so cleared only through D.
   always_ff @(posedge clk) begin
     if (!core_alive || !lite_alive) begin
-      framing_toggle <= 1'b0;
-    end else if (framing_flip) begin
-      framing_toggle <= ~framing_toggle;
+      framing_toggle <= '0;
+      framing_turn <= 1'b0;
+    end else if (framing_error) begin
+      framing_toggle[framing_turn] <= ~framing_toggle[framing_turn];
+      framing_turn <= ~framing_turn;
     end
   end
 

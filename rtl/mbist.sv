@@ -50,11 +50,22 @@ module mbist
   localparam logic [1:0] DRAIN_CYCLES = 2'd3;
 
   state_t     state;
+  logic       bist_en_state;
+  logic       bist_en_late;
   logic [1:0] wait_count;
   logic       background;
   logic [2:0] element;
   logic       phase;
   logic [7:0] index;
+
+  // BIST_EN falls one edge after the rest of the bus
+  // The asynchronous reset clears the bus at once, which may be the cycle after an access, so the
+  // late copy holds BIST_EN high for one more edge. It rises with the state flop.
+  always_ff @(posedge clk) begin
+    bist_en_late <= bist_en_state;
+  end
+
+  assign bist_en = bist_en_state | bist_en_late;
 
   // current March operation
   // Elements: 0 up w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0, 5 up r0, and
@@ -87,7 +98,7 @@ module mbist
       element <= '0;
       phase <= 1'b0;
       index <= '0;
-      bist_en <= 1'b0;
+      bist_en_state <= 1'b0;
       bist_men <= 1'b0;
       bist_wen <= 1'b0;
       bist_ren <= 1'b0;
@@ -102,7 +113,7 @@ module mbist
     end else begin
       case (state)
         IDLE: begin
-          bist_en <= 1'b0;
+          bist_en_state <= 1'b0;
           bist_clear <= 1'b1;
           bist_done <= 1'b0;
           bist_fail <= 1'b0;
@@ -120,7 +131,7 @@ module mbist
             bist_active <= 1'b0;
           end else if (wait_count == 2'd0) begin
             state <= ENTER;
-            bist_en <= 1'b1;
+            bist_en_state <= 1'b1;
             bist_clear <= 1'b0;
             background <= 1'b0;
             element <= '0;
@@ -134,7 +145,7 @@ module mbist
         ENTER: begin
           if (!bist_mode) begin
             state <= IDLE;
-            bist_en <= 1'b0;
+            bist_en_state <= 1'b0;
             bist_active <= 1'b0;
           end else begin
             state <= MARCH;
@@ -194,13 +205,13 @@ module mbist
         end
 
         ABORT: begin
-          bist_en <= 1'b0;
+          bist_en_state <= 1'b0;
           bist_active <= 1'b0;
           state <= IDLE;
         end
 
         DRAIN: begin
-          bist_en <= 1'b0;
+          bist_en_state <= 1'b0;
           if (!bist_mode) begin
             state <= IDLE;
             bist_active <= 1'b0;

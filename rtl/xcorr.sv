@@ -192,7 +192,7 @@ module xcorr
   logic                             strobe_cal;
   logic                             frame_toggle;
   logic                             overrun_toggle;
-  logic                             framing_toggle;
+  logic [1:0]                       framing_toggle;
   logic                             tracker_toggle;
   logic                             truncated_toggle;
   logic [CHANNELS-1:0][31:0]        beacon;

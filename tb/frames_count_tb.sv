@@ -153,7 +153,7 @@ module frames_count_tb;
     .strobe_cal       (strobe_cal),
     .frame_toggle     (frame_toggle),
     .overrun_toggle   (1'b0),
-    .framing_toggle   (1'b0),
+    .framing_toggle   (2'b00),
     .tracker_toggle   (1'b0),
     .truncated_toggle (1'b0),
     .beacon           (beacon),

@@ -21,8 +21,9 @@ SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 SYNTH_STAGES ?= $(BUILD)/synth/stages
 
 .PHONY: power-inputs checks gate-check bist-rtl tracker-range scan-check scan-capture reset-check bist-check equiv-check \
-  ir-sustained ir-simulated tm2-check activity-classes layout-stage overrun-allowance frames-count em-signal em-grid
-checks: gate-check bist-rtl tracker-range overrun-allowance frames-count scan-check scan-capture reset-check bist-check equiv-check \
+  ir-sustained ir-simulated tm2-check activity-classes layout-stage overrun-allowance frames-count em-signal em-grid \
+  framing-burst loop-gain-update bist-reset
+checks: gate-check bist-rtl tracker-range overrun-allowance frames-count framing-burst loop-gain-update bist-reset scan-check scan-capture reset-check bist-check equiv-check \
   activity-classes frame-pacing ir-sustained ir-simulated tm2-check
 
 # The checks read the flow's results as they stand and never rebuild them.
@@ -200,6 +201,60 @@ frames-count: tb/frames_count_tb.sv $(FRAMES_COUNT_RTL)
 	  || (grep -v warning $(CHECKS)/frames_count/frames.log | tail -25; echo "frames-count: FAIL"; exit 1)
 	@grep -E "^(count (1023|1024|1025|2047|2048|2049|65535|65536|65537):|power-on|lite_rst_n|rst_n|both|after|frames sent|FRAMES COUNT)" \
 	  $(CHECKS)/frames_count/frames.log
+
+# Framing bursts
+# Bursts of one-beat sets, and of short, long and good sets mixed, after the dropped first set. Every
+# short or long set must count once, and the count and the interrupt must follow within their limits.
+framing-burst: tb/framing_burst_tb.sv $(INSIDE_RTL)
+	@mkdir -p $(CHECKS)/framing_burst
+	@rm -f $(CHECKS)/framing_burst/framing.log
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(INSIDE_RTL) tb/framing_burst_tb.sv > $(CHECKS)/framing_burst/files.f
+	$(check_sim) -f $(CHECKS)/framing_burst/files.f --top framing_burst_tb --seed 1 > $(CHECKS)/framing_burst/framing.log 2>&1 \
+	  && grep -q "^FRAMING BURST PASS" $(CHECKS)/framing_burst/framing.log \
+	  || (grep -v warning $(CHECKS)/framing_burst/framing.log | tail -25; echo "framing-burst: FAIL"; exit 1)
+	@grep -E "^([0-9]+ one-beat|mixed|alternating|cases|FRAMING BURST)" $(CHECKS)/framing_burst/framing.log
+
+# LOOP_GAIN in an update
+# One calibration integration of the tracker case from reset, at gains 16, 3 and 8, then with a write of 3
+# or a lite_rst_n pulse swept over the drain and the update. Every run must give the phases of one gain
+# throughout. The trials are dealt out to LOOP_GAIN_SHARES runs side by side, which share the threads.
+LOOP_GAIN_SHARES := 4
+LOOP_GAIN_THREADS = $(shell threads=$$(($(CHECK_THREADS) / $(LOOP_GAIN_SHARES))); echo $$((threads > 0 ? threads : 1)))
+LOOP_GAIN_CASE := tests/cases/tracker
+
+loop-gain-update: tb/loop_gain_update_tb.sv $(INSIDE_RTL) $(LOOP_GAIN_CASE)/sets.hex $(LOOP_GAIN_CASE)/beacon.hex
+	@mkdir -p $(CHECKS)/loop_gain
+	@rm -f $(CHECKS)/loop_gain/share_*.log
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(INSIDE_RTL) tb/loop_gain_update_tb.sv > $(CHECKS)/loop_gain/files.f
+	@echo "loop-gain-update: $(LOOP_GAIN_SHARES) runs side by side, CHECK_THREADS $(LOOP_GAIN_THREADS) each, logs in $(CHECKS)/loop_gain"
+	@runs=""; for share in $$(seq 0 $$(($(LOOP_GAIN_SHARES) - 1))); do \
+	  $(let CHECK_THREADS,$(LOOP_GAIN_THREADS),$(check_sim)) -f $(CHECKS)/loop_gain/files.f --top loop_gain_update_tb --seed 1 \
+	    +case_dir=$(LOOP_GAIN_CASE) +share=$$share +shares=$(LOOP_GAIN_SHARES) > $(CHECKS)/loop_gain/share_$$share.log 2>&1 & \
+	  runs="$$runs $$!"; \
+	done; \
+	failed=0; share=0; for run in $$runs; do \
+	  wait $$run && grep -q "^LOOP GAIN UPDATE PASS" $(CHECKS)/loop_gain/share_$$share.log \
+	    || { grep -v warning $(CHECKS)/loop_gain/share_$$share.log | tail -15; failed=1; }; \
+	  share=$$((share + 1)); \
+	done; \
+	test $$failed -eq 0 || { echo "loop-gain-update: FAIL"; exit 1; }
+	@grep -hE "^(gain|write sweep|lite_rst_n sweep)" $(CHECKS)/loop_gain/share_0.log
+	@grep -hE "^(share|LOOP GAIN UPDATE)" $(CHECKS)/loop_gain/share_*.log
+
+# rst_n during memory BIST
+# rst_n pulses at the minimum length at points of the March, with bist_mode held high. The bench's own
+# monitor holds every macro's BIST_EN pins to the rule of the memory BIST section, the wrappers' assertions
+# must stay quiet, and each run must end clean as long after the release as a run from reset does.
+bist-reset: tb/bist_reset_tb.sv $(INSIDE_RTL)
+	@mkdir -p $(CHECKS)/bist_reset
+	@rm -f $(CHECKS)/bist_reset/bist_reset.log
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(INSIDE_RTL) tb/bist_reset_tb.sv > $(CHECKS)/bist_reset/files.f
+	$(check_sim) -f $(CHECKS)/bist_reset/files.f --top bist_reset_tb --seed 1 > $(CHECKS)/bist_reset/bist_reset.log 2>&1 \
+	  && grep -q "^BIST RESET PASS" $(CHECKS)/bist_reset/bist_reset.log \
+	  || (grep -v warning $(CHECKS)/bist_reset/bist_reset.log | grep -vE "^(clean|from reset|pulse|after|in the|in an|monitor|runs)" | head -6; \
+	      grep -E "^(clean|from reset|pulse|after|in the|in an|monitor: u_|runs|BIST RESET)" $(CHECKS)/bist_reset/bist_reset.log; \
+	      echo "bist-reset: FAIL"; exit 1)
+	@grep -E "^(clean|from reset|pulse|after|in the|in an|runs|BIST RESET)" $(CHECKS)/bist_reset/bist_reset.log
 
 # Equivalence
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder of

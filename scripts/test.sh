@@ -28,8 +28,9 @@ step() {
 
 # RTL and model
 # The model, the sign-off command's lock, design, bench and mutants, and the RTL checks that look inside:
-# clock gates, the memory BIST, the tracker over the whole BEACON range, the ring's allowance for holds and
-# FRAMES through its wrap, and the virus's switching and the east stream's pace in the bench's windows.
+# clock gates, the memory BIST, the tracker over the whole BEACON range, the ring's allowance for holds,
+# FRAMES through its wrap, framing errors in bursts, LOOP_GAIN changed within an update, rst_n during the
+# memory BIST, and the virus's switching and the east stream's pace in the bench's windows.
 rtl_checks() {
     step model python3 -m unittest discover -s model -p 'test_*.py'
     step signoff-function signoff run signoff/xcorr.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
@@ -38,6 +39,9 @@ rtl_checks() {
     step tracker-range make --no-print-directory tracker-range
     step overrun-allowance make --no-print-directory overrun-allowance
     step frames-count make --no-print-directory frames-count
+    step framing-burst make --no-print-directory framing-burst
+    step loop-gain-update make --no-print-directory loop-gain-update
+    step bist-reset make --no-print-directory bist-reset
     step activity make --no-print-directory activity-classes
     step frame-pacing make --no-print-directory frame-pacing
 }

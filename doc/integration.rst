@@ -114,8 +114,9 @@ sent as fast as ``m_axis_tready`` allows.
 
 The imaging engine must take each frame before its bank is needed again. The
 specification (section Integrations) asks for at least 1,937 ready cycles
-between the start of a drain and the first batch that reuses its bank. After
-a calibration drain the tracker's update, about 200 cycles, comes out of that
+between the start of a drain and the first batch that reuses its bank. The
+tracker's update after a calibration drain ends before the frame's last word
+(specification, section Tracker datapath), so it takes nothing from that
 interval. With one-batch integrations at 32 lanes the interval is about
 5,760 - 100 cycles, so ``m_axis_tready`` must be high for at least 34% of it.
 An average over a longer run is not enough, because a drain that meets a long
@@ -235,6 +236,8 @@ BIST runs on the functional clocks with ``test_mode`` and ``scan_en`` at 0.
    from reset, and the chip must treat it so.
 
 ``bist_mode`` is asynchronous and must stay high until ``bist_done`` rises.
+A ``rst_n`` pulse during BIST restarts it. ``bist_done`` and ``bist_fail``
+fall, and ``bist_done`` rises 5,387 cycles after ``rst_n`` rises.
 
 Port budgets
 ============
@@ -250,7 +253,9 @@ West samples (``s_axis_*``)          ``clk``       45%, 3.00 ns         3.67 ns
 East visibilities (``m_axis_*``)     ``clk``       65%, 4.33 ns         2.33 ns
 AXI4-Lite, strobes, ``irq``          ``lite_clk``  40%, 5.33 ns         8.00 ns
 Scan and BIST ports (func, bist)     ``clk``       40%, 2.67 ns         4.00 ns
-Every port in shift mode             test clock    40%, 16.0 ns         24.0 ns
+West samples in shift mode           test clock    45%, 18.0 ns         22.0 ns
+East visibilities in shift mode      test clock    65%, 26.0 ns         14.0 ns
+Every other port in shift mode       test clock    40%, 16.0 ns         24.0 ns
 ===================================  ============  ===================  ====================
 
 The budgets assume the following of the chip.

@@ -110,7 +110,7 @@ Header bits  Field
 [15:0]       frame number, frames sent since the core reset, first 0
 [24:16]      batch count, 1 to 256
 [25]         calibration integration
-[26]         truncated at 256 batches
+[26]         truncated, the integration's 257th batch was not a boundary
 [31:27]      zero
 [47:32]      first batch number, modulo 2^16
 [63:48]      0x5843
@@ -118,7 +118,9 @@ Header bits  Field
 
 For example, frame 3 of a calibration integration of ten batches starting at
 batch 1,234 has the header 0x584304D2_020A0003. A frame is sent only after
-the previous one has ended. The first visibility is offered at most three
+the previous one has ended. A drain starts five ``clk`` cycles before its
+header is offered, and the tracker takes ``BEACON``, ``CTRL.track_enable`` and
+``LOOP_GAIN`` at that point. The first visibility is offered at most three
 cycles after the header is taken, while the drain's read and the correction
 pipeline fill. From then on a word is offered in every cycle in which the one
 before was taken, so with ``m_axis_tready`` held high a frame takes 1,940
@@ -174,10 +176,15 @@ Events
      - the tracker has written new site phases and phasors
      - ``TRACKER_UPDATES``
    * - ``truncated``
-     - an integration closed at 256 batches
+     - an integration whose 257th batch is not a boundary (closed as
+       truncated)
      - none
 
-An event sets its ``IRQ_STATUS`` bit and counts once. Counters wrap at 2^16.
+An event sets its ``IRQ_STATUS`` bit and counts once, within two ``lite_clk``
+cycles of its cause at the port (the handshake of a frame's last word, or of
+the beat that ends a short or long set). Framing errors can come one a ``clk``
+cycle, and every one counts, because ``FRAMING_ERRORS`` can add two at a
+``lite_clk`` edge. Forty one-beat sets in a row count 40. Counters wrap at 2^16.
 They are cleared by either reset and read 0 while the core is not alive, so
 ``FRAMES`` counts from the later of the two resets, while the header's frame
 number counts from the core reset. ``irq`` is
@@ -195,11 +202,13 @@ AXI4-Lite behaviour
   follows on B.
 * There is one outstanding transaction per channel. ``awready`` and
   ``wready`` stay low while a B response is pending, and ``arready`` stays low
-  while an R response is pending. The latency from request to response is not
+  while an R response is pending, up to and including the cycle of its
+  handshake. The latency from request to response is not
   fixed, and a master waits for ``bvalid`` or ``rvalid``.
-* A write takes effect no later than the edge at which ``bvalid`` rises. A read
-  whose address is taken after the B handshake of a write returns the new
-  value.
+* A write takes effect at the edge at which ``bvalid`` rises. A read returns
+  the value that the register holds at the edge at which its address is taken,
+  so a read whose address is taken after the B handshake of a write returns
+  the new value.
 * ``wstrb`` is honoured per byte on RW registers, on ``STROBE`` and on
   ``IRQ_STATUS``. A byte whose strobe is 0 is left unchanged and does not act.
 * A write to an RO register is ignored with OKAY. A write to an unmapped
@@ -215,8 +224,12 @@ strobes. ``tc_cal`` is sampled at the same edge. A strobe sampled at edge
 ``E`` is stamped with the number of good sets whose ``tlast`` handshake falls
 at ``clk`` edges up to and including ``E`` plus one ``clk`` period. Its
 integration boundary is the first batch that starts at or after that set, as
-the specification derives. A strobe taken while the core is not alive is
-dropped.
+the specification derives. A ``STROBE`` write is sampled at the edge at which
+it takes effect. A strobe taken while the core is not alive is dropped. After
+``rst_n`` rises, a strobe sampled at the first or second ``lite_clk`` edge is
+dropped and one sampled at the fourth or later is kept. At the third edge the
+order is free. A read of ``STATUS`` returns ``core_reset`` 0 at exactly the
+edges at which a strobe is kept.
 
 Resets at the ports
 -------------------
@@ -234,15 +247,17 @@ while high.
      - After release
    * - West stream
      - ``s_axis_tready`` low
-     - ``tready`` rises a few ``clk`` cycles after ``rst_n`` rises. A beat
-       offered at once waits. Beats up to the first ``tlast`` are dropped.
+     - ``tready`` rises at the third or fourth ``clk`` edge after ``rst_n``
+       rises, and by the eighth after ``bist_mode`` falls. A beat offered at
+       once waits. Beats up to the first ``tlast`` are dropped.
    * - East stream
      - ``m_axis_tvalid`` low. A frame cut by the reset ends without
        ``tlast``.
      - The next frame is number 0 and holds a whole integration.
    * - AXI4-Lite
      - ``awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid`` low
-     - Ready rises a few ``lite_clk`` cycles after ``lite_rst_n`` rises. A
+     - Ready rises at the third or fourth ``lite_clk`` edge after
+       ``lite_rst_n`` rises, and by the sixth after ``bist_mode`` falls. A
        request offered in the first cycle waits and is served normally.
    * - ``irq``
      - low during a ``lite_clk`` reset
@@ -305,18 +320,22 @@ Where requests meet
      - Sampled at the drain start with the beacon, so it applies from the
        next calibration drain.
    * - ``LOOP_GAIN``
-     - write during a calibration drain or update
-     - The order is free. The update uses the old or the new value. A write
+     - write, or ``lite_rst_n``, during a calibration drain or update
+     - The order is free. The update uses the old or the new value, the same
+       for all four sites. A lite reset acts as a write of 8. A write
        completed before the calibration drain starts is used.
    * - ``SITE_PHASE``
      - read during a tracker update
      - Each register reads its old or new value, and the four may differ in
-       age. After ``TRACKER_UPDATES`` counts the update all four are new.
+       age. After ``TRACKER_UPDATES`` counts the update all four are new. The
+       specification bounds the update's end (section Tracker datapath).
    * - AXI4-Lite transaction
      - ``lite_rst_n`` in mid-transaction
      - The transaction is abandoned with no response. Registers return to
        reset values, so a write in flight is lost whether or not it had taken
-       effect. A ``STROBE`` write in flight may or may not reach the core.
+       effect. A ``STROBE`` write in flight may or may not reach the core. A
+       ``tc_integ`` strobe sampled at a ``lite_clk`` edge before
+       ``lite_rst_n`` falls reaches the core.
    * - AXI4-Lite transaction
      - ``rst_n`` in mid-transaction
      - The transaction completes normally. Counters and ``SITE_PHASE`` read

@@ -334,7 +334,8 @@ everything downstream. A set whose ``tlast`` comes early (on beat ``k < 7``) or
 is missing on beat 7 is a framing error. The set is dropped and counted once.
 A short set ends at its own ``tlast``. After a long set, and after every core
 reset, ingress drops beats up to and including the next beat with ``tlast``.
-It keeps ``s_axis_tready`` high while dropping. The first set after a core
+While dropping, ``s_axis_tready`` falls only for the prefetch's hold of port
+A. The first set after a core
 reset is therefore always dropped, and is not counted as an error. This keeps a
 set cut by a reset from shifting later beats onto the wrong macro.
 
@@ -565,8 +566,9 @@ leaves 7,680 - 100 cycles, about 26%, and at 32 lanes (release 2.0) 5,760 - 100
 cycles, about 34%. An average is not enough, because a
 drain that falls into a long stretch of low ``m_axis_tready`` still holds the
 batch after it. What avoids an overrun is at least 1,937 ready cycles between
-the start of a drain and the first batch that reuses its bank, less the
-tracker's update after a calibration drain (about 200 cycles).
+the start of a drain and the first batch that reuses its bank. The tracker's
+update after a calibration drain ends before the frame's last word (see
+`Tracker datapath`_), so it takes nothing from that interval.
 
 A hold is absorbed by the 49 spare sets of the ring. With the source at
 exactly the processing rate, ingress is 96 sets ahead of ``base`` when a
@@ -822,8 +824,10 @@ completes at least 64 words later, and the pair that shares the sum starts at
 least 192 words later. The first baseline of a pair writes its sum instead of
 adding to it, so no sum is ever cleared. After the last cross-site baseline,
 (11,15), the tracker finishes ``r[5]``, moves the four phases and runs the four
-rotations in about 100 cycles, which at the full drain rate is before the
-drain's last word.
+rotations. The update ends, and ``TRACKER_UPDATES`` counts it, within 100
+``clk`` cycles after frame word 1,809 is taken. At that bound the update ends
+before the frame's last word, which follows word 1,809 by at least 127 cycles,
+so the next drain does not wait for it.
 
 The CORDIC does one iteration a cycle. A pair sum in the left half plane is
 first turned by 90 degrees in an extra step of the same adder, with its own
@@ -868,9 +872,9 @@ at once.
    up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0
 
 A final ``up r0`` pass through port B covers the read side of the eight ring
-macros. After one idle cycle ``mbist`` drops ``*_BIST_EN`` and raises
-``bist_done``, with ``bist_fail`` the OR of every macro's sticky compare
-failure. Both stay until ``bist_mode`` falls. The March takes one operation a
+macros. After two idle cycles ``mbist`` drops ``*_BIST_EN``, and two cycles
+later it raises ``bist_done``, with ``bist_fail`` the OR of every macro's sticky
+compare failure. Both stay until ``bist_mode`` falls. The March takes one operation a
 cycle, 2 x 10 x 256 on port A plus 256 on port B, 5,376 in all, and
 ``bist_done`` rises 5,387 cycles after ``bist_mode``. The testbench accepts 5,376
 to 5,408.
@@ -882,8 +886,13 @@ later itself, so only the code and a few controls cross the channels. The
 macros forbid an access in the cycle before and after a ``*_BIST_EN`` change.
 ``mbist`` changes ``*_BIST_EN`` only after a cycle with no ``MEN`` and no
 ``BIST_MEN`` high and keeps both low for the cycle after, and an assertion in
-each wrapper checks this. In functional use the bit masks are tied to all ones
-and ``*_DLY`` to 1.
+each wrapper checks this. ``*_BIST_EN`` falls one edge after the rest of the
+bus, also when ``rst_n`` clears the controller, because that reset can come
+in the cycle after an access. In functional use the bit masks are tied to all
+ones and ``*_DLY`` to 1.
+
+A ``rst_n`` pulse during BIST restarts it. ``bist_done`` and ``bist_fail``
+fall, and ``bist_done`` rises 5,387 cycles after ``rst_n`` rises.
 
 Clocks, resets and modes
 ========================
@@ -1002,8 +1011,9 @@ sampler is already held clear when the source falls.
 
 An event toggle flips at most once every two ``clk`` cycles, so the
 ``lite_clk`` side never misses a change. Framing errors can come faster (a
-stream of one-beat sets gives one a cycle), so ingress keeps a backlog of up
-to 15 and flips its toggle once every two cycles until the backlog is empty.
+stream of one-beat sets gives one a cycle), so ingress sends them on two
+toggles, flipped in turn. The ``lite_clk`` side samples both and adds up to two
+to ``FRAMING_ERRORS`` at an edge, so a burst of any length counts in full.
 
 Minimum reset length
 --------------------

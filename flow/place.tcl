@@ -38,6 +38,44 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength $captures] read capture flip-flops moved beside their macro pins"
 
+# West stream registers with far readers
+# The strobe stamp's batch counter (read by the batch sequencer in the east) and the framing-error toggles
+# (read by the csr) are enabled by the west stream's handshake, which leaves 3.67 ns inside the block. Left
+# to itself the placer pulls them toward their readers, up to 3 mm from the ports. They are held just east
+# of the ring column at the stream's mouth through global placement, and the wires to their readers get the
+# whole cycle.
+set ring_east 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+    set ring_east [expr {max($ring_east, [[$inst getBBox] xMax])}]
+  }
+}
+set stream_ys {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^s_axis_(tvalid|tlast|tready|tdata)} [$bterm getName]]} {
+    set box [$bterm getBBox]
+    lappend stream_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+set stream_y [expr {round([tcl::mathop::+ {*}$stream_ys] / double([llength $stream_ys]))}]
+set stream_held {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_ingress\.(boundary_batch|framing_toggle)\\?\[} [$inst getName]]} {
+    lappend stream_held $inst
+  }
+}
+set column_width [expr {round(30 * $dbu)}]
+set index 0
+foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $stream_held] {
+  set x [expr {$ring_east + round(10 * $dbu) + ($index % 4) * $column_width}]
+  set y [expr {$stream_y + (($index / 4) - 2) * $row_height}]
+  $flop setLocation $x $y
+  $flop setPlacementStatus FIRM
+  lappend captures $flop
+  incr index
+}
+puts "place: [llength $stream_held] west stream registers held at the stream's mouth"
+
 # Global placement
 # The capacity cuts are set first, so that the placer's own routing estimate sees the tracks that the router
 # will have, and spreads cells where the estimate overflows. Timing-driven placement also takes out the

@@ -6,7 +6,9 @@ and read again for the tracker, resets and integration control (rows R2).
 Rows DR-13 to DR-19 are the review of the release 2.0 plan, rows R3 a
 second reading of its area recovery, rows R4 a reading of release 2.1 as a
 hand-off, on electromigration and glitch power, and rows DR-20 to DR-24 the
-review of the release 2.3 plan for decap and the dynamic supply drop.
+review of the release 2.3 plan for decap and the dynamic supply drop. Rows
+DR-25 to DR-27 are faults found in the release 2.3 RTL, each against a rule of
+the interface specification or the specification.
 Bench runs are named by their plusargs, flow runs by their record in ``runs/``.
 
 .. list-table::
@@ -277,6 +279,24 @@ Bench runs are named by their plusargs, flow runs by their record in ``runs/``.
      - The fast corner is run with the fast SDF on the same cycles, and the worse corner is held to the target.
      - Runs Y23 and Y23b at both corners: the fast peak drop is 1.5 to 1.6 times the typical one.
      - open with DR-23: the fast corner sets the figure (13.5%; sustained 11.8%)
+   * - DR-25
+     - A burst of one-beat sets gives a framing error every ``clk`` cycle, but one toggle carries at most one a ``lite_clk`` cycle. Behind a backlog that stopped at 15, bursts over 30 sets lost every second error: 40 one-beat sets counted 35.
+     - major
+     - Ingress flips two toggles in turn and ``csr`` samples both, adding up to two to ``FRAMING_ERRORS`` at an edge.
+     - ``make framing-burst``: bursts of 1 to 300 one-beat sets, mixed and alternating short, long and good sets, each count exact and complete within 4 ``clk`` cycles.
+     - passes on RTL (b0d48b8); fails on 2.3's
+   * - DR-26
+     - The tracker read ``LOOP_GAIN`` in each of the four cycles that move the site phases, so a write or a ``lite_rst_n`` in those cycles moved some sites by the old gain and others by the new.
+     - major
+     - The gain is copied, clamped to 16, with the beacon table at the drain start.
+     - ``make loop-gain-update``: 352 trials of one calibration integration with a write of 3 or a ``lite_rst_n`` pulse swept over the drain and the update, each giving the phases of one gain.
+     - passes on RTL (b0d48b8); fails on 2.3's
+   * - DR-27
+     - ``rst_n`` during the March cleared ``*_BIST_EN`` in the same instant as ``*_BIST_MEN``, in the cycle after an access, which the macros forbid.
+     - major
+     - ``*_BIST_EN`` falls one edge after the rest of the bus, from a copy of its state flip-flop without reset. The March restarts at the release.
+     - ``make bist-reset``: 16-cycle ``rst_n`` pulses at 13 points of the March, a monitor on every macro's pins beside the wrappers' assertions, ``bist_done`` 5,387 cycles after ``rst_n`` rises.
+     - passes on RTL (b0d48b8); fails on 2.3's
 
 Mutant survivors
 ----------------

@@ -1498,10 +1498,11 @@ def command_events(arguments):
         window = current[first + report_bin:first + bins]
         peak_bin = int(np.argmax(window)) + report_bin
         peak_ps = start + (peak_bin + 0.5) * bin_ps
-        falling = edge - period + period // 2
+        # A cycle's window holds the falling edge after its rising edge, and may reach back to the one before.
+        fallings = (edge - period + period // 2, edge + period // 2)
         if edge + early - bin_ps <= peak_ps <= edge + late + clock_to_output + bin_ps:
             inside = "rising edge"
-        elif falling + fall_early - bin_ps <= peak_ps <= falling + fall_late + bin_ps:
+        elif any(falling + fall_early - bin_ps <= peak_ps <= falling + fall_late + bin_ps for falling in fallings):
             inside = "falling edge"
         else:
             inside = ""

@@ -94,3 +94,13 @@ D23b,release 2.3 grid layout in the working build of 2d02974 (same DEF and GDS a
 G23b,release 2.3 grid layout in the working build (glitch_power.py of fa60db3); make glitch-power: FAIL on its function rule (2 tracker nets unknown 6770 and 6669 ps longer than without delays against 6667); figures with --power-after-failure: virus 268.88 mW (+19.44%) sustained 257.23 mW (+18.38%); IR with glitches 0.748/0.700% and 0.584/0.541%; EM grid 59.4% signal 46.0%,glitch power; IR and EM with glitches,0.061 (func) 0.976 (shift),0.000,0.044,0,0,1994890
 Y23b,release 2.3 grid layout in the working build (ir_dynamic.py of 9e64e75); make ir-dynamic: typical met (virus 9.57% sustained 7.99%) fast missed (virus 13.55% sustained 11.81%),dynamic supply drop,0.061 (func) 0.976 (shift),0.000,0.044,0,0,1994890
 F13,bfbed5d in the F12 checkout (sign-off inputs of 2d02974 and F12's record); signoff run --release; SIGNOFF PASS 31 passed; record 20 of 20 (45 min),release sign-off,0.061 (func) 0.976 (shift),0.000,0.044,0,0,1994890
+FN24,b0d48b8 working tree (repaired RTL); signoff run --only lock design bench coverage mutants: bench 15/15 lines 98.1% branches 97.0% mutants 29/30 and 17/20 control (the same four survivors),RTL sign-off checks,not run,not run,not run,not run,not run,not run
+L24-1,b0d48b8 (repaired RTL) with release 2.3's flow; make final: u_ingress.boundary_batch placed by its reader 2.9 mm from the west stream's ports; repair at global route stopped early,ECO stage,-0.684,-13.424,0.041,0,0,not recorded
+L24-2,as L24-1 with boundary_batch and the framing toggles held at the stream's mouth in global placement (placement +0.361 against -1.075); the routing stage stopped on four gcell edges of no capacity at store macro edges after repair,global route after repair,0.212 (global route repair),0.000,not run,4 edges (capacity 0 usage 1),not run,not recorded
+L24-3,trial at four threads from L24-2's clock tree with the four macro-edge wires left to the detailed router (not kept),detailed route,-0.184 (detailed route),not recorded,0.047,4 edges (capacity 0 usage 1),0,not recorded
+L24-4,cf92fdb working build (release layout; DEF md5 fcacbe19b95e); make final at eight threads,ECO stage and fill,0.060 (flow) 0.903 (shift),0.000,0.030 (flow),4 edges (capacity 0 usage 1),0,1999393
+F14,ecc7f2f clean checkout (same DEF as L24-4); make signoff with --record; SIGNOFF PASS 30 passed 4 N/A; every project check passed but stage-timing (ECO/final setup 100 ps below sign-off) and check-views (typical model setup on two s_axil_araddr bits 11 and 13 ps above the timer),whole sign-off and own checks,0.160 (func) 0.948 (shift),0.000,0.028,4 edges (capacity 0 usage 1),0,1999393
+G24,release 2.4 layout in the working build (same DEF); make -j4 glitch-power: PASS (function rule passes); virus 266.43 mW (glitch 18.21%) sustained 254.82 mW (17.07%); IR with glitches 0.786/0.713% and 0.607/0.554%; its EM step first failed for want of a sign-off report in the working build and was run again with F14's (grid 57.8% signal 51.4%),glitch power; IR and EM with glitches,0.160 (func) 0.948 (shift),0.000,0.028,4 edges (capacity 0 usage 1),0,1999393
+F15,97a6b0d in the F14 checkout (ecc7f2f and F14's record); signoff run --release; SIGNOFF PASS 31 passed; record 20 of 20 (44 min),release sign-off,0.160 (func) 0.948 (shift),0.000,0.028,4 edges (capacity 0 usage 1),0,1999393
+Y24,release 2.4 layout in the working build (peak check of c61383f; selection and dumps held by make -o after the fix); make ir-dynamic: typical virus 10.32% (missed) sustained 7.95% (met); fast virus 14.79% sustained 11.65% (missed),dynamic supply drop,0.160 (func) 0.948 (shift),0.000,0.028,4 edges (capacity 0 usage 1),0,1999393
+D24,release 2.4 layout in the working build (same DEF as F14); make drc-full: 862 rules 0 markers (84 min),DRC with the kit's extra rules,0.160 (func) 0.948 (shift),0.000,0.028,4 edges (capacity 0 usage 1),0,1999393

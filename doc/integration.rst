@@ -341,41 +341,35 @@ Power with glitches
 Sign-off's power and the rows above count no glitches, because their activity
 comes from simulations without cell delays. ``make glitch-power`` runs the
 routed netlist with the layout's delays at the typical corner over the same
-5,700-cycle windows as a run without them (run G23b on the release 2.3 layout,
-``runs/ir_power.rst``). On that layout the run fails its own function rule:
-two nets of the tracker's datapath stay unknown 6,770 and 6,669 ps longer than
-without delays at the start of the sustained window, against one clock period
-(6,667 ps), while every register and SRAM read toggles as without delays. The
-figures below come from the same windows beside that failure
-(``GLITCH_FLAGS=--power-after-failure``). The chip should budget the block's
-supply from the figures with glitches:
+5,700-cycle windows as a run without them (run G24 on the release 2.4 layout,
+``runs/release24.rst``). Every register and SRAM read toggles as without
+delays, and no net stays unknown a clock period longer. The chip should budget
+the block's supply from the figures with glitches:
 
 =============  ===========  ===========  =============  =============
 Group (mW)     Virus        Virus, with  Sustained      Sustained,
                (no delays)  glitches     (no delays)    with glitches
 =============  ===========  ===========  =============  =============
-Sequential     95.3         109.7        92.6           105.4
-Combinational  52.4         90.2         49.7           84.2
-Clock          30.8         30.8         30.8           30.8
+Sequential     94.9         108.3        92.2           103.9
+Combinational  54.2         89.3         51.6           83.4
+Clock          30.7         30.7         30.7           30.7
 Macros         38.2         38.2         36.8           36.9
-Total          216.6        268.9        209.9          257.2
+Total          217.9        266.4        211.3          254.8
 =============  ===========  ===========  =============  =============
 
-Glitches add 19.4% to the virus and 18.4% to the sustained workload, almost
-all of it (92.6% and 96.9%) in the four lane groups, whose multipliers'
-partial-product trees glitch. The virus stays the heavier load, by 11.6 mW.
-These are typical-corner figures, and each glitch is charged as a full
-transition, so they err high. On 2.2's layout (run G22) the totals were
-265.9 and 254.3 mW.
+Glitches make up 18.2% of the virus power and 17.1% of the sustained
+workload's, almost all of it (92.2% and 96.8%) in the four lane groups, whose
+multipliers' partial-product trees glitch. The virus stays the heavier load, by
+11.6 mW. These are typical-corner figures, and each glitch is charged as a full
+transition, so they err high.
 
-With glitches the drop reads 0.748% (``VDD``) and 0.700% (``VSS``) at 1.25
-times the virus power (336.1 mW), and 0.584% and 0.541% under the sustained
-workload (257.2 mW), against the 2% limit (run G23b; 0.921% and 0.836% on the
-first release 2.3 layout, with 2.2's grid).
+With glitches the drop reads 0.786% (``VDD``) and 0.713% (``VSS``) at 1.25
+times the virus power (333.0 mW), and 0.607% and 0.554% under the sustained
+workload (254.8 mW), against the 2% limit (run G24).
 
 The project's older IR script (``make ir-sustained``) lets the timer propagate
-the RTL registers' toggle rates through the logic instead. It reads 466 mW for
-the sustained workload and 1.47% of drop on ``VSS`` (1.93% on 2.2's grid), because the propagation
+the RTL registers' toggle rates through the logic instead. It reads 460 mW for
+the sustained workload and 1.39% of drop on ``VSS`` (run F14), because the propagation
 adds the toggles of every input of the lane multipliers' gates as if they
 never switched together (the run record "Virus power: sign-off against the IR
 script" measures it). Those figures are kept as an upper bound, not as the
@@ -388,17 +382,16 @@ The block's supply current is far from steady. At 1.25 times the virus power
 with glitches it peaks at about 1.6 A (typical corner, run Y23) and 2.5 A (fast
 corner) within half a nanosecond of each clock edge, against a mean of about
 0.35 A and 0.4 A, because the flip-flops, the macros and the lane multipliers
-all draw their charge there. ``make ir-dynamic`` (run Y23b,
-``runs/ir_dynamic.rst``) solves both rails of the block grid with ideal taps
-and the block's own capacitance. Its peak effective drop is 9.6% of the
-supply at the typical corner and 13.5% at the fast corner, at a large buffer in
-the store channels, and 6.8 to 12.0% in the lane groups, against the
-specification's 10%, which the fast corner misses (the first release 2.3
-layout, on 2.2's grid, read 17.5% and 24.9%). The chip's grid, package and
+all draw their charge there. ``make ir-dynamic`` (run Y24,
+``runs/release24.rst``) solves both rails of the block grid with ideal taps
+and the block's own capacitance. Its peak effective drop is 10.3% of the
+supply at the typical corner and 14.8% at the fast corner, at a correction
+register on the east core edge, and 7.4 to 14.0% in the lane groups, against
+the specification's 10%, which both corners miss. The chip's grid, package and
 inductance come on top.
 
-Capacitance between the rails, as the block holds it, is 4.28 nF of decap cells
-(4.45 nF at the fast corner) and at least 0.64 nF of quiescent logic
+Capacitance between the rails, as the block holds it, is 4.24 nF of decap cells
+(4.41 nF at the fast corner) and at least 0.64 nF of quiescent logic
 (``make decap-report``, specification section Decoupling capacitance). The
 heaviest kept virus cycle draws, at 1.25 times its current:
 
@@ -406,17 +399,17 @@ heaviest kept virus cycle draws, at 1.25 times its current:
 Region                Cycle (pC)    Above the     Decap (nF)   Logic (nF)   Held at 10%
                                     mean (pC)                               (pC)
 ====================  ============  ============  ===========  ===========  ============
-Ring column           522 / 606     252 / 395     0.495        0.057        66
-Lane group 0          300 / 334     179 / 241     0.300        0.084        46
-Lane group 1          295 / 330     175 / 236     0.360        0.084        53
-Lane group 2          300 / 336     177 / 238     0.320        0.084        48
-Lane group 3          318 / 350     187 / 250     0.347        0.082        52
-Store banks           301 / 396     164 / 261     1.421        0.039        175
-East logic            298 / 330     157 / 218     0.598        0.098        84
-Tracker and control   198 / 219     112 / 150     0.442        0.111        66
+Ring column           524 / 603     253 / 398     0.514        0.056        68
+Lane group 0          314 / 352     191 / 255     0.387        0.084        57
+Lane group 1          313 / 348     192 / 254     0.300        0.085        46
+Lane group 2          298 / 331     180 / 240     0.294        0.082        45
+Lane group 3          307 / 339     183 / 243     0.321        0.083        49
+Store banks           296 / 391     162 / 258     1.361        0.039        168
+East logic            289 / 323     163 / 221     0.597        0.094        83
+Tracker and control   200 / 222     116 / 153     0.470        0.114        70
 ====================  ============  ============  ===========  ===========  ============
 
-The first two columns give the typical and the fast corner. "Held at 10%" is
+The first two columns give the typical and the fast corner (run Y24). "Held at 10%" is
 the charge that the region's own capacitance gives up within a drop of 10% of
 the typical supply. The lane groups hold about a quarter of the charge that
 they draw above the cycle's mean, and the rest must come through the grid from
@@ -451,44 +444,42 @@ rate in the virus window (``runs/em.rst``, runs E22-1 and E22-2).
 ==========================  ============  ==============================
 Layer                       Worst ratio   Where
 ==========================  ============  ==============================
-Metal1                      54.8%         rail under the north-west ``VDD`` feeder
-Metal4                      13.3%         a store macro's pin, north side
-Metal5                      27.1%         south store macro's strap, under the south ``VSS`` tap
-TopMetal1                   12.6%         feeder under the north-west ``VSS`` tap
-TopMetal2                   4.7%          strap beside the south-west ``VDD`` tap
-Via1 to Via4                8.9%          rail stack (eight cuts), north-west ``VDD`` tap
+Metal1                      45.1%         rail under the north-west ``VDD`` feeder
+Metal4                      13.4%         a store macro's pin, north side
+Metal5                      27.0%         south store macro's strap, under the south ``VSS`` tap
+TopMetal1                   12.7%         feeder under the north-west ``VSS`` tap
+TopMetal2                   5.0%          strap beside the south-west ``VDD`` tap
+Via1 to Via4                8.5%          rail stack (eight cuts), north-west ``VDD`` tap
 TopVia1                     11.3%         south store macro's strap, two cuts
-TopVia2                     5.1%          north-west ``VSS`` tap, two cuts
-Signal and clock nets       46.0%         a macro clock trunk, single Via1
+TopVia2                     5.1%          north-west ``VSS`` tap, four cuts
+Signal and clock nets       51.4%         a macro clock trunk, single Via1
 ==========================  ============  ==============================
 
-These are the release 2.3 layout's figures (run F12); on 2.2's grid the Metal1
-rail read 32.1% (39.4% with the decap cells' pins joined), and the Via1 to Via4
-stacks, with four cuts, 12.0%. The grid ratios are at 1.25 times the virus
-power, 269.9 mW. The Metal5 and TopVia1 peaks lie over the southernmost store
-macro, right under the south ``VSS`` tap at x = 2176.8 um, where that tap's
-current comes down through the macro's straps. Each tap's current at that load
-is below, with the sustained workload's beside it. The chip's TopMetal2 feed
-must carry each tap's current to its own limits; the largest, 56.7 mA, is 15%
-of what the tap itself carries at 16 mA/um.
+These are the release 2.4 layout's figures (run F14). The grid ratios are at
+1.25 times the virus power, 271.5 mW. The Metal5 and TopVia1 peaks lie over the
+southernmost store macro, right under the south ``VSS`` tap at x = 2176.8 um,
+where that tap's current comes down through the macro's straps. Each tap's
+current at that load is below, with the sustained workload's beside it. The
+chip's TopMetal2 feed must carry each tap's current to its own limits; the
+largest, 57.2 mA, is 15% of what the tap itself carries at 16 mA/um.
 
 =================  ==========  ==========  ==========  ==========
 Tap                VDD x1.25   VDD sust.   VSS x1.25   VSS sust.
 =================  ==========  ==========  ==========  ==========
-North, x = W/6     47.6 mA     37.2 mA     56.7 mA     44.2 mA
-North, x = W/2     41.3 mA     32.0 mA     46.7 mA     36.2 mA
-North, x = 5W/6    34.1 mA     26.3 mA     38.1 mA     29.4 mA
-South, x = W/3     53.7 mA     42.0 mA     43.9 mA     34.3 mA
-South, x = 2W/3    48.1 mA     37.3 mA     39.4 mA     30.6 mA
-Sum                224.8 mA    174.8 mA    224.8 mA    174.8 mA
+North, x = W/6     48.0 mA     37.4 mA     57.2 mA     44.6 mA
+North, x = W/2     41.4 mA     32.2 mA     46.9 mA     36.4 mA
+North, x = 5W/6    34.2 mA     26.4 mA     38.3 mA     29.5 mA
+South, x = W/3     54.7 mA     42.7 mA     44.5 mA     34.8 mA
+South, x = 2W/3    47.8 mA     37.2 mA     39.3 mA     30.6 mA
+Sum                226.1 mA    176.0 mA    226.1 mA    176.0 mA
 =================  ==========  ==========  ==========  ==========
 
 The taps do not share evenly: the west taps, nearest the ring column and the
-lane array, carry up to 1.6 times the east ones. With glitches (run G23b)
-every ratio stays under 60% of its limit: the grid's worst is 59.4% (the same
+lane array, carry up to 1.6 times the east ones. With glitches (run G24)
+every ratio stays under 60% of its limit: the grid's worst is 57.8% (the same
 Metal1 rail) at 1.25 times the virus power with glitches, where the taps carry
-42.3 to 66.2 mA on ``VDD`` and 47.2 to 71.5 mA on ``VSS`` (280.1 mA a rail),
-and the signal nets' worst is unchanged at 46.0%, since clock nets do not
+41.8 to 67.0 mA on ``VDD`` and 46.7 to 70.8 mA on ``VSS`` (277.5 mA a rail),
+and the signal nets' worst is unchanged at 51.4%, since clock nets do not
 glitch. A chip feed sized for 75 mA a tap covers the block with glitches at
 1.25 times the virus power.
 

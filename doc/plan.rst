@@ -274,6 +274,24 @@ target. The propagated bound of the static drop leaves the decap cells out of
 the grid, because the grid analysis reads more drop with their pins joined to
 the rails.
 
+Release 2.4
+-----------
+
+Release 2.4 repairs three faults of the 2.3 RTL and keeps its grid, outline,
+macros, pins, limits and testbench. Framing errors cross to ``lite_clk`` on two
+toggles (Clocks, resets and modes), the tracker takes ``LOOP_GAIN`` once at the
+drain start (Fringe tracker), and ``*_BIST_EN`` falls one edge after the rest of
+the BIST bus (Memory BIST). Each repair has a bench of its own. The block is laid
+out anew by the same flow, with the west stream's batch counter and framing
+toggles held at the stream's mouth in global placement (Floorplan, Pins).
+
+As built: the release 2.4 layout is signed off by the sign-off command (runs F14
+and F15). Setup is +0.160 ns and hold +0.028 ns. At 1.25 times the virus the
+peak effective drop is 10.3% at the typical corner and 14.8% at the fast corner,
+and under the sustained workload 8.0% and 11.7% (run Y24): the new placement put
+a correction register on the east core edge again, and only the typical
+corner's sustained workload meets the target.
+
 Ring depth and back-pressure
 ----------------------------
 
@@ -1383,6 +1401,13 @@ East   ``m_axis_*``, beside the register slice at mid-height
 South  AXI4-Lite, ``tc_integ``, ``tc_cal`` and ``irq`` in the west part, then clocks, resets and the test and BIST ports
 =====  ====================
 
+Registers that the west stream enables within the cycle but that are read far
+away (the strobe stamp's batch counter, read by the sequencer in the east, and
+the two framing-error toggles, read by ``csr``) are held just east of the ring
+column at the stream's mouth through global placement, so that the 3.67 ns
+left inside the block for the port path is not spent on a wire across the die.
+The wires to their readers have the whole cycle.
+
 Routing and grid
 ----------------
 
@@ -1585,24 +1610,24 @@ the XOR and XNOR gates of the lane multipliers and the commonest small gates.
 All other cells and the macros count as none, so the block's capacitance is a
 lower bound, and so is every figure below that rests on it.
 
-The release 2.3 layout holds 108,112 ``sg13g2_decap_8`` and 24,994
-``sg13g2_decap_4`` cells, 1.555 mm2 of free sites (run Y23b, ``make
-decap-report``; the first layout of the release, on 2.2's placement, held
-108,430 and 24,991, 4.294 nF). Each cell takes the region of the nearest cells
+The release 2.4 layout holds 106,666 ``sg13g2_decap_8`` and 25,608
+``sg13g2_decap_4`` cells, 1.541 mm2 of free sites (run Y24, ``make
+decap-report``; release 2.3's layout held 108,112 and 24,994, 4.283 nF). Each
+cell takes the region of the nearest cells
 that belong to a unit, as in the dynamic drop below.
 
 =====================  =========  =========  ========  =========  =========
 Region                 decap_8    decap_4    mm2       nF typ     nF fast
 =====================  =========  =========  ========  =========  =========
-Ring column            12,658     2,538      0.179     0.495      0.514
-Lane group 0           6,924      3,028      0.110     0.300      0.312
-Lane group 1           8,571      3,149      0.132     0.360      0.375
-Lane group 2           7,534      2,970      0.117     0.320      0.333
-Lane group 3           8,248      3,019      0.127     0.347      0.360
-Store banks            38,730     2,637      0.511     1.421      1.477
-East logic             14,851     3,968      0.217     0.598      0.621
-Tracker and control    10,596     3,685      0.161     0.442      0.459
-Block                  108,112    24,994     1.555     4.283      4.452
+Ring column            13,090     2,746      0.186     0.514      0.534
+Lane group 0           9,382      3,021      0.141     0.387      0.402
+Lane group 1           6,880      3,120      0.110     0.300      0.312
+Lane group 2           6,827      2,892      0.108     0.294      0.306
+Lane group 3           7,417      3,227      0.118     0.321      0.334
+Store banks            37,055     2,612      0.490     1.361      1.415
+East logic             14,728     4,131      0.217     0.597      0.620
+Tracker and control    11,287     3,859      0.171     0.470      0.488
+Block                  106,666    25,608     1.541     4.243      4.410
 =====================  =========  =========  ========  =========  =========
 
 The store banks hold a third of it, in the rows beside the macros that the
@@ -1718,22 +1743,24 @@ that node, so the shares add up exactly). It put most of the drop on the rail
 ends and the four-cut rail stacks, and three grid attempts followed
 (``runs/ir_dynamic.rst``): TopMetal1 slots across the core and a narrow east
 edge pair with ``VDD`` outside (DG1), with eight-cut stacks west of the store
-(DG2), and with eight-cut stacks everywhere (DG3). The release builds DG3
-(section Routing and grid). With decap (run Y23b):
+(DG2), and with eight-cut stacks everywhere (DG3). Release 2.3 builds DG3
+(section Routing and grid), and release 2.4 keeps that grid with a placement
+of its own. With decap (run Y24; release 2.3's layout in brackets, run Y23b):
 
-=====================  ===============  ===============  ======================
-Case                   Typical          Fast             Lane groups (typ/fast)
-=====================  ===============  ===============  ======================
-Virus x 1.25           9.6% (115 mV)    13.5% (179 mV)   6.8-9.6% / 10.1-12.0%
-Sustained workload     8.0% (96 mV)     11.8% (156 mV)   5.5-8.0% / 8.1-11.8%
-=====================  ===============  ===============  ======================
+=====================  ======================  ======================  ======================
+Case                   Typical                 Fast                    Lane groups (typ/fast)
+=====================  ======================  ======================  ======================
+Virus x 1.25           10.3% (124 mV) [9.6%]   14.8% (195 mV) [13.5%]  7.4-9.3% / 11.0-14.0%
+Sustained workload     8.0% (95 mV) [8.0%]     11.7% (154 mV) [11.8%]  6.0-8.0% / 8.7-11.7%
+=====================  ======================  ======================  ======================
 
-The typical corner meets the target and the fast corner does not. Its worst
-cells are large repair buffers in the store channels and in the corridor
-between the store columns, where the even slots are left out, and lane group 2
-on the south edge. The rail ends still take the largest share there (89 of
-196 mV at the worst buffer in the split), the rail stacks, TopMetal1 and the
-taps' spreading the rest. The levers left are slots in the corridor, wider top
-metals within the 70% density, and decap or smaller drivers beside the large
+Only the typical corner's sustained workload meets the target. Under the virus
+the worst cell is a correction register on the east core edge again
+(``u_correction.skid_data[11]``), where the new placement put it, and under the
+sustained workload lane group 2 on the south edge. At the fast worst the split
+gives Metal1 79.5, the rail stacks 68.7 and TopMetal1 48.0 of 222.4 mV (static
+at the peak bin). The levers left are slots in the corridor between the store
+columns, wider top metals within the 70% density, keeping the correction's
+registers off the east edge, and decap or smaller drivers beside the large
 buffers, which changes placement; the chip's decap and package come on top of
 this block-level figure.

@@ -7,87 +7,88 @@ the lag products into a double-banked visibility store, tracks each site's phase
 against a calibration beacon, and streams phase-corrected visibilities to the imaging
 engine. It is one flat block in IHP SG13G2 at 150 MHz with 24 SRAM macros and 117,006
 synthesized cells, with 32 lanes carrying the channelizer's full 2.5 MS/s (60 cycles a
-sample set). Release 2.3 keeps the RTL, outline, macros and limits of releases 2.1 and 2.2,
-fills the free sites of the rows with decap cells, adds a measurement of the dynamic supply
-drop, and, where that drop missed its target, strengthens the grid, which places and routes
-the block anew; release 2.2 added electromigration checks and glitch power, release 2.1
-changed the flow, and release 1.0 had 16 lanes and 1.25 MS/s.
+sample set). Release 2.4 repairs three faults of the 2.3 RTL (framing errors lost in bursts,
+a loop gain split within a tracker update, and `BIST_EN` dropped next to an access by
+`rst_n`), each with a bench of its own, and lays the block out anew on 2.3's grid, outline,
+macros, pins and limits; release 2.3 filled the free sites with decap cells, measured the
+dynamic supply drop and strengthened the grid, release 2.2 added electromigration checks and
+glitch power, release 2.1 changed the flow, and release 1.0 had 16 lanes and 1.25 MS/s.
 
-![Routed layout of release 2.3](doc/xcorr_layout.png)
+![Routed layout of release 2.4](doc/xcorr_layout.png)
 
-The picture is the routed layout of release 2.3 (3175.20 x 2116.80 um): the ring column on
+The picture is the routed layout of release 2.4 (3175.20 x 2116.80 um): the ring column on
 the west edge, the four lane groups between it and the store, and the visibility store in the
 north-east and south-east corners with the east logic between them.
 
-Release 2.3 is signed off by the sign-off command (runs F12 and F13, SIGNOFF PASS), with every
-project check of `make signoff` passed, but it misses part of the specification's new target
-for the dynamic supply drop. At 1.25 times the virus current the peak effective drop is 9.6%
-of the supply at the typical corner, within the 10%, and 13.5% at the fast corner, over it;
-under the sustained workload 8.0% and 11.8% (run Y23b). The first layout of the release, on
-2.2's grid, read 17.5% and 24.9% (run Y23); three grid attempts followed (DG1 to DG3), and
-the release builds the best of them. The miss is not in `tb/pending`, which is locked and
-takes no row of the project's own checks; it stands in the table below and under Status.
+Release 2.4 is signed off by the sign-off command (runs F14 and F15, SIGNOFF PASS), but not
+every project check of `make signoff` passed: the routed stages' own setup reads up to 100 ps
+below sign-off's, over the 30 ps that `make stage-timing` allows, and the hand-off model's
+typical setup on two AXI4-Lite address bits reads 11 and 13 ps above the timer's, over the
+check's 3% or 10 ps (Status). Both are in `make test`, so CI fails on them. The dynamic supply drop
+misses the specification's 10% at 1.25 times the virus current at both corners, 10.3%
+typical and 14.8% fast, and under the sustained workload at the fast corner, 11.7%, against
+8.0% typical (run Y24); the 2.3 layout read 9.6%, 13.5%, 11.8% and 8.0% on the same grid.
+This miss stands in `tb/pending`.
 
 ## Targets and results
 
-Every figure below comes from the layout of release 2.3 (DEF md5 `493055767539`, GDS md5
-`ef4daa4e2158`), built by commit `2d02974` with the grid of attempt DG3 and decap cells in the
-free sites. Run F12 is `make signoff` on a clean checkout of `2d02974` with an empty build
-folder (`runs/signoff_release.rst`); run F13 is `signoff run signoff/xcorr.toml --release` in
-the same checkout on commit `bfbed5d`, which adds F12's record. Run D23b is `make drc-full` on
-the same layout, run G23b `make glitch-power` and run Y23b `make ir-dynamic`, in the working
-build of the same commits (`runs/ir_dynamic.rst`, `runs/ir_power.rst`); the later commits
-change only project scripts and documents. The electromigration limits are the kit's DC
-average figures at 105 C (`doc/plan.rst`, section Electromigration).
+Every figure below comes from the layout of release 2.4 (DEF md5 `fcacbe19b95e`, GDS md5
+`f530625e4675`), built by commit `ecc7f2f`. Run F14 is `make signoff` on a clean checkout of
+`ecc7f2f` with an empty build folder (`runs/release24.rst`); run F15 is `signoff run
+signoff/xcorr.toml --release` in the same checkout on commit `97a6b0d`, which adds F14's
+record. Runs D24 (`make drc-full`), G24 (`make glitch-power`) and Y24 (`make ir-dynamic`) ran
+in the working build of the same layout (same DEF). The electromigration limits are the kit's
+DC average figures at 105 C (`doc/plan.rst`, section Electromigration).
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, AXI4-Lite clock | 6.667 ns, 13.333 ns | 6.6665 ns and 13.333 ns in the SDC | F12 |
-| Setup slack, every mode, slow corner, 5% OCV, extracted | >= 0 | +0.061 ns `func` and `bist`, +0.976 ns `shift` | F12 |
-| Hold slack, every mode, fast corner | >= 0 | +0.044 ns | F12 |
-| Sample set, sustained workload (`set_cycles`) | <= 60 cycles | 60 (480 sets in 28,800 cycles at 32 lanes) | F12 |
-| Lane-cycles per sample set | <= 1,920 | 1,920 | F12 |
-| Outline, 1.5:1 at 62% starting utilization, fixed at the 2.0 RTL freeze | 6,721,200 to 6,721,300 um2 | 3175.20 x 2116.80 um, 6,721,263.4 um2; 62.1% at the floorplan | F12, `make check-floorplan` |
-| Synthesized cells (2.0 rule: under 150,000) | <= 210,000 | 117,006 synthesized, 138,222 placed (fill and decap aside) | F12 |
-| Bench on RTL and netlists | every run passes | 15 of 15 on RTL, 22 of 22 gate-level | F12 |
-| RTL coverage, lines and branches | >= 90% | 98.1%, 97.2% | F12 |
-| Mutants caught, all and control | >= 85%, >= 70% | 29 of 30 (96.7%), 17 of 20 (85%) (survivors in `doc/design_review.rst`) | F12 |
-| Project faults planted in the source | each caught | 5 of 5 | F12 |
-| Static IR drop, virus, per rail, sign-off | <= 1.6% at the virus power | 0.469% `VDD`, 0.453% `VSS` (5.62 mV) at 215.9 mW (first 2.3 layout: 0.615%) | F12 |
-| Static IR drop at 1.25 times the virus power, simulated power | <= 2% | 0.574% `VDD`, 0.568% `VSS` at 270.6 mW | F12, `make ir-simulated` (`runs/ir_power.rst`) |
-| Static IR drop, sustained workload, simulated power | <= 2% | 0.447% `VDD`, 0.445% `VSS` at 209.8 mW | F12, `make ir-simulated` (maps in `doc/ir/`) |
-| Static IR drop, propagated bound (every pin toggling as the timer propagates) | <= 2% sustained, <= 1.6% virus | 1.386%, 1.474% sustained; 1.405%, 1.501% virus | F12, `make ir-sustained` |
-| The virus as the heaviest load, simulated power | virus >= sustained | 216.5 mW against 209.8 mW | F12, `make ir-simulated` |
-| Power virus switching, every register class | >= random data and workload | 11 of 11 classes | F12, `make activity-classes` (`runs/virus_pattern.rst`) |
-| DRC (kit's main rules, no waiver), LVS | clean | 0 markers, LVS clean with the 133,106 decap cells | F12 |
-| DRC with the kit's extra rules (862 rules) | 0 markers | 0 markers (81 minutes) | D23b |
-| Cells, pins and wires against the plain-fill layout of the same run (frozen check) | no change | 20 of 20 items, no change | F12, `make fill-frozen` |
-| Router and antenna violations, global route overflow | 0 | 0, 0, 0 | F12, `make overflow` |
-| Macro clock lead (review DR-10) | >= 0.6 ns | 1.106 to 1.628 ns, slow corner | F12, `make clocks` |
-| `lite_clk` insertion against `clk` (review DR-12) | within 0.2 ns | 0.161 ns slow, 0.092 ns fast | F12, `make clocks` |
-| Clock-pin slew, typical corner | <= 150 ps | 134 ps | F12, `make clocks` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest pair 16 um, 0 violations | F12, `make tm2-check` |
-| Flow's slack against sign-off's, finished layout | within 30 ps | within 3 ps in every mode and corner (`runs/flow_correlation.rst`) | F12, `make timing` |
-| Each routed stage's own timing against sign-off's | within 30 ps under 1 ns, port paths too | within 29 ps (the ECO stage's `bist` setup) | F12, `make stage-timing` |
-| Scan shift and capture, routed netlist | every chain, every bit | 16 chains of 694 to 838; 12 patterns, 159,084 bits | F12 (`make scan-check`, `make scan-capture`) |
-| Memory BIST, routed netlist and RTL | clean passes, faults fail | `bist_done` after 5,387 cycles; both faults raise `bist_fail` | F12 (`make bist-check`, `make bist-rtl`) |
-| Hand-off views against each other and the layout | all ports, places and port timing | 14 checks pass; the power model checks against run Y23b | F12, Y23b, `make check-views` |
-| Electromigration of the grid, every layer and via, 1.25 times the virus and sustained | <= 100% of the kit's limit | worst 54.8% (Metal1 under the north-west `VDD` tap's feeder; 39.4% on the first 2.3 layout), 27.1% Metal5, 12.6% TopMetal1, 8.9% Via1 to Via4 | F12, `make em-grid` (`runs/em.rst`) |
-| Electromigration of the signal and clock nets, virus activity | <= 100% of the kit's limit | worst 46.0% (a macro clock trunk) | F12, `make em-signal` |
-| Power with glitches, typical corner (timed simulation) | reported | virus 268.9 mW (+19.4%), sustained 257.2 mW (+18.4%); **the run fails its function rule** (two tracker nets stay unknown 6,770 and 6,669 ps longer than without delays, against one period, 6,667 ps), so these figures stand beside that failure | G23b, `make glitch-power` |
-| Static IR drop with glitches, 1.25 times the virus and sustained | <= 2% | 0.748% `VDD`, 0.700% `VSS` at 336.1 mW; 0.584%, 0.541% at 257.2 mW | G23b |
-| The virus as the heaviest load, with glitches | virus >= sustained | 268.9 mW against 257.2 mW | G23b |
-| Electromigration at the power with glitches | <= 100% | grid 59.4% (Metal1 at 1.25 times the virus), signal 46.0%; taps 42.3 to 66.2 mA on `VDD` | G23b |
-| Decap between the rails (reported) | reported | 133,106 cells, 1.555 mm2, 4.28 nF typical, 4.45 nF fast; 1.33 nF in the lane groups | Y23b, `make decap-report` |
-| Peak effective dynamic drop, 1.25 times the virus with glitches, with decap | <= 10% of the corner's supply | typical 9.6% (114.8 mV), met; **fast 13.5% (178.8 mV), missed**, at a buffer in the store channels; lane groups 6.8 to 9.6% and 10.1 to 12.0% (first 2.3 layout: 17.5% and 24.9%) | Y23b, `make ir-dynamic` |
-| Peak effective dynamic drop, sustained workload with glitches, with decap | <= 10% of the corner's supply | typical 8.0%, met; **fast 11.8%, missed** (first 2.3 layout: 10.7% and 14.3%) | Y23b |
-| Dynamic drop method: charge per region against the power analysis | within 2% | within 0.76% in every region, case and corner | Y23b |
-| Dynamic drop method: RC step, zero capacitance, peaks at the clock arrivals, unread inputs | each passes and fails on a bad input | all pass (RC step 0.183%, zero capacitance 0.0000 uV, peaks at the clock arrivals, 24 of 24 inputs); each seen to fail (`runs/ir_dynamic.rst`); the layer split adds up to the drop at all 18 cell rails | Y23b |
-| Whole sign-off from a clean checkout | SIGNOFF PASS | SIGNOFF PASS, 30 passed, 4 not applicable; every project check passed | F12 |
-| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 passed, 3 not applicable; record 20 of 20 (45 minutes, beside a CI rehearsal) | F13 |
+| Core clock, AXI4-Lite clock | 6.667 ns, 13.333 ns | 6.6665 ns and 13.333 ns in the SDC | F14 |
+| Setup slack, every mode, slow corner, 5% OCV, extracted | >= 0 | +0.160 ns `func` and `bist`, +0.948 ns `shift` | F14 |
+| Hold slack, every mode, fast corner | >= 0 | +0.028 ns | F14 |
+| Sample set, sustained workload (`set_cycles`) | <= 60 cycles | 60 (480 sets in 28,800 cycles at 32 lanes) | F14 |
+| Lane-cycles per sample set | <= 1,920 | 1,920 | F14 |
+| Outline, 1.5:1 at 62% starting utilization, fixed at the 2.0 RTL freeze | 6,721,200 to 6,721,300 um2 | 3175.20 x 2116.80 um, 6,721,263.4 um2; 62.1% at the floorplan | F14, `make check-floorplan` |
+| Synthesized cells (2.0 rule: under 150,000) | <= 210,000 | 117,007 synthesized, 139,312 placed (fill and decap aside) | F14 |
+| Bench on RTL and netlists | every run passes | 15 of 15 on RTL, 22 of 22 gate-level | F14 |
+| RTL coverage, lines and branches | >= 90% | 98.1%, 97.0% | F14 |
+| Mutants caught, all and control | >= 85%, >= 70% | 29 of 30 (96.7%), 17 of 20 (85%) (survivors in `doc/design_review.rst`) | F14 |
+| Project faults planted in the source | each caught | 5 of 5 | F14 |
+| The three 2.3 RTL faults (framing burst, loop gain within an update, `rst_n` during BIST) | each bench fails on 2.3's RTL and passes | fail on 2.3's RTL; pass: 10 of 10 cases, 352 trials of one gain, 0 faults with `bist_done` 5,387 cycles after `rst_n` | F14 (`make framing-burst`, `make loop-gain-update`, `make bist-reset`) |
+| Static IR drop, virus, per rail, sign-off | <= 1.6% at the virus power | 0.473% `VDD`, 0.467% `VSS` (5.67 mV) at 217.2 mW | F14 |
+| Static IR drop at 1.25 times the virus power, simulated power | <= 2% | 0.594% `VDD`, 0.585% `VSS` at 272.2 mW | F14, `make ir-simulated` (`runs/ir_power.rst`) |
+| Static IR drop, sustained workload, simulated power | <= 2% | 0.464% `VDD`, 0.464% `VSS` at 211.2 mW | F14, `make ir-simulated` |
+| Static IR drop, propagated bound (every pin toggling as the timer propagates) | <= 2% sustained, <= 1.6% virus | 1.280%, 1.392% sustained; 1.305%, 1.418% virus | F14, `make ir-sustained` |
+| The virus as the heaviest load, simulated power | virus >= sustained | 6.6 mW above the sustained workload's 211.2 mW | F14, `make ir-simulated` |
+| Power virus switching, every register class | >= random data and workload | 11 of 11 classes | F14, `make activity-classes` (`runs/virus_pattern.rst`) |
+| DRC (kit's main rules, no waiver), LVS | clean | 0 markers, LVS clean with the 132,274 decap cells | F14 |
+| DRC with the kit's extra rules (862 rules) | 0 markers | 0 markers (84 minutes, on the working build's GDS of the same DEF) | D24 |
+| Cells, pins and wires against the plain-fill layout of the same run (frozen check) | no change | 20 of 20 items, no change | F14, `make fill-frozen` |
+| Router and antenna violations, global route overflow | 0 | 0, 0; the global route lists **4 gcell edges at store macro edges with one wire and no capacity**, left to the detailed router (`make overflow` fails on them) | F14, `make overflow` |
+| Macro clock lead (review DR-10) | >= 0.6 ns | 1.054 to 1.565 ns, slow corner | F14, `make clocks` |
+| `lite_clk` insertion against `clk` (review DR-12) | within 0.2 ns | 0.167 ns slow, 0.100 ns fast | F14, `make clocks` |
+| Clock-pin slew, typical corner | <= 150 ps | 119 ps | F14, `make clocks` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest pair 16 um, 0 violations | F14, `make tm2-check` |
+| Flow's slack against sign-off's, finished layout | within 30 ps | within 2 ps in every mode and corner (`runs/flow_correlation.rst`) | F14, `make timing` |
+| Each routed stage's own timing against sign-off's | within 30 ps under 1 ns, port paths too | **missed**: the ECO and final stages read setup 100 ps below sign-off's in `func` and `bist` (0.060 against 0.160 ns), port setup 49 to 68 ps below, `shift` 35 to 45 ps below | F14, `make stage-timing` |
+| Scan shift and capture, routed netlist | every chain, every bit | 16 chains of 695 to 838; 12 patterns, 159,132 bits | F14 (`make scan-check`, `make scan-capture`) |
+| Memory BIST, routed netlist and RTL | clean passes, faults fail | `bist_done` after 5,387 cycles; both faults raise `bist_fail` | F14 (`make bist-check`, `make bist-rtl`) |
+| Hand-off views against each other and the layout | all ports, places and port timing | **13 of 14 checks pass**; the typical model's setup on `s_axil_araddr[4]` and `[11]` reads 11 and 13 ps above the timer's (0.276 against 0.265 ns, 0.408 against 0.395 ns), over 3% or 10 ps | F14, `make check-views` |
+| Electromigration of the grid, every layer and via, 1.25 times the virus and sustained | <= 100% of the kit's limit | worst 45.1% (Metal1 under the north-west `VDD` tap's feeder), 27.0% Metal5, 12.7% TopMetal1, 8.5% Via1 to Via4; taps 34.2 to 54.7 mA `VDD`, 38.3 to 57.2 mA `VSS` | F14, `make em-grid` (`runs/em.rst`) |
+| Electromigration of the signal and clock nets, virus activity | <= 100% of the kit's limit | worst 51.4% (a macro clock trunk) | F14, `make em-signal` |
+| Power with glitches, typical corner (timed simulation) | reported | virus 266.4 mW (glitches 18.2%), sustained 254.8 mW (17.1%); the function rule passes (no output toggles otherwise, no net unknown a period longer than without delays) | G24, `make glitch-power` |
+| Static IR drop with glitches, 1.25 times the virus and sustained | <= 2% | 0.786% `VDD`, 0.713% `VSS` at 333.0 mW; 0.607%, 0.554% at 254.8 mW | G24 |
+| The virus as the heaviest load, with glitches | virus >= sustained | 11.6 mW above the sustained workload | G24 |
+| Electromigration at the power with glitches | <= 100% | grid 57.8% (Metal1 at 1.25 times the virus), signal 51.4%; taps 41.8 to 67.0 mA on `VDD`, 46.7 to 70.8 mA on `VSS` | G24 |
+| Decap between the rails (reported) | reported | 132,274 cells, 1.541 mm2, 4.24 nF typical, 4.41 nF fast; 1.30 nF in the lane groups | Y24, `make decap-report` |
+| Peak effective dynamic drop, 1.25 times the virus with glitches, with decap | <= 10% of the corner's supply | **typical 10.3% (123.8 mV), fast 14.8% (195.3 mV), missed**, at a correction register on the east core edge; lane groups 7.4 to 9.3% and 11.0 to 14.0% (2.3: 9.6% and 13.5%) | Y24, `make ir-dynamic` |
+| Peak effective dynamic drop, sustained workload with glitches, with decap | <= 10% of the corner's supply | typical 8.0%, met; **fast 11.7%, missed**, in lane group 2 on the south edge (2.3: 8.0% and 11.8%) | Y24 |
+| Dynamic drop method: charge per region against the power analysis | within 2% | within 0.72% in every region, case and corner | Y24 |
+| Dynamic drop method: RC step, zero capacitance, peaks at the clock arrivals, unread inputs | each passes and fails on a bad input | all pass (RC step 0.183%, zero capacitance 0.0000 uV, peaks at the rising or falling clock arrivals, 24 of 24 inputs); the run without delays fails the peak check, as it must; the layer split adds up to the drop at all 18 cell rails | Y24 |
+| Whole sign-off from a clean checkout | SIGNOFF PASS | SIGNOFF PASS, 30 passed, 4 not applicable; all project checks but `stage-timing` and `check-views` passed | F14 |
+| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 passed, 3 not applicable; record 20 of 20 (44 minutes, beside runs D24 and Y24) | F15 |
 
 The sign-off command's figures are in `runs/signoff.csv` (written by its `--record` in run
-F12). The project's own checks are make targets; `make signoff` runs them after
+F14). The project's own checks are make targets; `make signoff` runs them after
 the sign-off command.
 
 ## Building and testing
@@ -104,8 +105,10 @@ tables; the floorplan and scan target check; the equivalence proof of the routed
 against the RTL; scan shift and scan capture on the routed netlist; the four-state reset
 simulation; the memory BIST on the routed netlist and on the RTL; the clock-gate check;
 the tracker alone over the whole `BEACON` range; the ring's allowance for holds at an
-overrun; the `FRAMES` counter through its wrap; the power virus's switching by register
-class and the east stream's pace; and the hand-off views with their check. The RTL checks
+overrun; the `FRAMES` counter through its wrap; framing errors in bursts, `LOOP_GAIN`
+changed within a tracker update and `rst_n` during the memory BIST, each in a bench of its
+own; the power virus's switching by register class and the east stream's pace; and the
+hand-off views with their check. The RTL checks
 run beside the flow, and the routed layout's sign-off checks beside the netlist checks.
 It ends with `test: N passed, N failed`.
 
@@ -114,8 +117,8 @@ with `--record`, and then the project's own checks: `make clocks` (insertion, sk
 clock lead, clock-pin slew in every mode and corner), `make timing` (the flow's slack in
 every mode and corner beside sign-off's), `make stage-timing` (each stage's own timing
 beside sign-off's), `make check-views`, `make checks` (scan shift and capture, reset,
-BIST, clock gates, the tracker's range, the overrun allowance, the `FRAMES` count,
-equivalence, virus switching, frame pacing, static IR on simulated power and the
+BIST, clock gates, the tracker's range, the overrun allowance, the `FRAMES` count, the
+framing bursts, the loop gain within an update, `rst_n` during BIST, equivalence, virus switching, frame pacing, static IR on simulated power and the
 propagated bound, TopMetal2 spacing), `make check-floorplan`, `make em-signal` (every routed
 net's average current against its narrowest wire and via) and `make em-grid` (every grid
 segment and via at 1.25 times the virus power and under the sustained workload, and the
@@ -171,48 +174,59 @@ runs the reference model and the project's scripts; the dynamic-drop solver also
 
 ## Status
 
-Closed: every target in the table above but the dynamic supply drop at the fast corner, for
-release 2.3, with SIGNOFF PASS from a clean checkout and with `--release`, every project check
-of `make signoff`, and the kit's whole DRC deck with no marker on the decap-filled layout. The
-decap cells replaced plain fill in the free sites after a trial showed that the settings'
-claim of a Metal1 rule failure did not hold for this flow (`runs/decap_fill.rst`).
+Closed for release 2.4: the three RTL faults, each with a bench that fails on 2.3's RTL and
+passes on 2.4's; SIGNOFF PASS from a clean checkout and with `--release`; the kit's whole DRC deck with no
+marker; every
+project check of `make signoff` but two (below); and `make glitch-power`, whose function rule
+failed on the 2.3 layout and passes on this one. The repairs went into one new layout run of
+the whole flow, not an ECO, so no ECO or metal-change script was written; the flow took two
+changes on the way (`runs/release24.rst`): the west stream's batch counter and framing-error
+toggles are held at the stream's mouth through global placement, and wires that the global
+route lays across a macro's edge with no capacity are left to the detailed router, which must
+then end clean.
 
 Open, and known:
 
-- The dynamic supply drop misses its target of 10% of the corner's supply at the fast corner
-  (`make ir-dynamic`, run Y23b, `runs/ir_dynamic.rst`): 13.5% at 1.25 times the virus current
-  with glitches and 11.8% under the sustained workload, against 9.6% and 8.0% at the typical
-  corner, which meet it. The first 2.3 layout, on 2.2's grid, read 17.5% and 24.9% (run Y23):
-  the correction's output registers stood on `VDD` rail ends 44 um beyond the last rail stack,
-  and the four-cut rail stacks and long rails in the store channels took most of the rest
-  (`make ir-dynamic-split`). Three grid attempts followed (DG1: TopMetal1 slots across the
-  core and a narrow east edge pair with `VDD` outside; DG2: also eight-cut stacks west of the
-  store; DG3: eight-cut stacks everywhere), each through the whole flow, and the release builds
-  DG3. The fast corner's worst cells are now buffers and registers in and beside the corridor
-  between the two store columns (store banks 13.5%, east logic 11.7%, tracker 10.8%), where
-  the even TopMetal1 slots were left out because the global route once overflowed there, and
-  lane group 2 on the south edge (12.0%). The next levers are TopMetal1 slots in that corridor
-  and wider TopMetal1 or TopMetal2, each held by the kit's 70% density over 200 um windows
-  (65% and 60% now) and the corridor's routing. `tb/pending` is locked and takes no row of a
-  project check, so the miss is listed here and in the run record, and `make ir-dynamic` fails
-  on it.
-- The grid attempts were judged before routing by the split's static solve with the first
-  layout's currents matched by instance name; the repair buffers that each attempt named anew
-  (2 to 7% of a bin's current) drew nothing there. DG3 was estimated at 153 mV at the fast
-  corner's peak bins; the full run on its layout read 179 mV, worst at such a buffer
-  (`load_slew43258`).
-- The grid change placed, clock-treed and routed the block anew (the placer's routing
-  estimate reads the grid's via stacks), so release 2.3 does not keep 2.2's placement, clock
-  tree and routing, which its issue asked for; the RTL, outline, macros, pins and limits are
-  2.2's, and the sign-off command and every project check were run on the new layout.
-- `make glitch-power` fails its function rule on this layout: two XNOR outputs in the
-  tracker's datapath (`_007396_`, `_105097_`) stay unknown 6,770 and 6,669 ps longer in the
-  timed sustained run than without delays, against one clock period of 6,667 ps; about 2,000
-  nets of the same cone clear 6.2 to 6.6 ns later. Every register and SRAM read toggles as
-  without delays. The tracker's pipeline is unknown from the start in the four-state netlist
-  (review R4-5); why its first known values arrive a cycle later with delays was not traced.
-  The figures with glitches in the table come from the same windows with
-  `GLITCH_FLAGS=--power-after-failure`, and the target stays failed.
+- The dynamic supply drop misses its target of 10% of the corner's supply (`make ir-dynamic`,
+  run Y24, `runs/release24.rst`): at 1.25 times the virus current with glitches 10.3% at the
+  typical corner and 14.8% at the fast corner, and under the sustained workload 11.7% at the
+  fast corner; the typical corner's sustained workload meets it at 8.0%. On the same grid the
+  2.3 layout read 9.6%, 13.5%, 11.8% and 8.0% (run Y23b), so the new placement made the virus
+  figures worse by 0.7 and 1.3 points. The worst cell is again a correction register on the
+  east core edge (`u_correction.skid_data[11]` at (3116, 913) um), whose drop at its peak bin
+  splits into Metal1 79.5 mV, the rail stacks 68.7 mV and TopMetal1 48.0 mV of 222.4 mV (`make
+  ir-dynamic-split`). Release 2.3 made three grid attempts (DG1 to DG3, `runs/ir_dynamic.rst`)
+  and builds the best; the levers left are TopMetal1 slots in the corridor between the store
+  columns, wider top metals within the kit's density, and keeping the correction's registers
+  off the east edge. The miss stands in `tb/pending`.
+- `make stage-timing` fails: the ECO and final stages' own setup reads 0.060 ns in `func` and
+  `bist` where sign-off reads 0.160 ns, port setup 49 to 68 ps low and `shift` 35 to 45 ps
+  low, against 30 ps allowed. The layout tool's extractor gives the nets more capacitance than
+  the extractor that sign-off and the views use (a median 5.3%, about 15% on short nets), and
+  on the worst path (`u_vis_store.rmw_macro[9]` to `macro_din[31]`) the flow reads the data
+  path 90 ps and the clock paths 23 to 27 ps slower. The same layout timed on the views'
+  parasitics agrees with sign-off within 2 ps (`make timing`), so the stages err on the safe
+  side. On the 2.3 layout the check passed within 29 ps; why the two agreed more closely
+  there was not traced. Giving the routed stages the views' extraction would change the ECO's
+  repairs and the layout, and was not tried in this release.
+- `make check-views` fails one of its 14 checks: the typical corner's timing model gives setup
+  on `s_axil_araddr[4]` and `s_axil_araddr[11]` 11 and 13 ps above the timer's figures (0.276
+  against 0.265 ns, 0.408 against 0.395 ns), over the check's 3% or 10 ps; the slow and fast
+  models pass (15.2 and 8.3 ps within 3%). The model errs on the safe side, and the cause in
+  the model writer was not traced. Both this and `stage-timing` are steps of `make test`, so CI
+  fails on them until they are mended.
+- The global route after repair lists four gcell edges with one wire each and no capacity, all
+  at store macro edges, where a pin in the row beside a macro is reached over the macro on
+  Metal5. The router's table by layer shows no overflow, a whole second global route listed
+  the same four, and the detailed router ended with no violation, but `make overflow` fails on
+  them.
+- The placement stage holds 18 registers (`u_ingress.boundary_batch`, the framing toggles)
+  at fixed points by the ring column through global placement. That serves this floorplan; a
+  changed floorplan or port row needs those points checked again.
+- Hold at the fast corner is +0.028 ns (2.3: +0.044 ns), on the tracker's phasor to the
+  correction's scan input.
+- The grid attempts of release 2.3 were judged before routing by a static solve with the first
+  layout's currents matched by instance name, so repair buffers named anew drew nothing there.
 - The grid analysis joins the decap cells' supply pins to the rails as a network of their own
   and then reads more drop than on the rails alone (on the first 2.3 layout sign-off's static
   drop rose from 0.546% to 0.615% with the decap fill). The propagated bound takes the decap
@@ -228,25 +242,19 @@ Open, and known:
   candidates, not proven the heaviest of the window.
 - The SDF-timed runs report hold-check violations at the SRAMs (report only; on the first
   2.3 layout 8,327 at the typical corner and 392,211 at the fast corner in the virus dumps),
-  where sign-off's hold at the fast corner passes; not traced.
-- `make test` took 41 minutes in CI at the last stop (2,468 s, on the first 2.3 layout) and
-  32.9 minutes in a rehearsal of commit `af0e727` (the grid layout) on a clean clone with an
-  empty HOME, beside run F13 (load 11 to 18 for most steps): 20 passed, 0 failed, over the
-  30-minute aim. Its critical path is the flow (603 s) and then the layout sign-off step (1,261
-  s, against 1,804 s in the 2.3 rehearsal and 922 s in 2.2's), most of which is the sign-off
-  command's routing check, nine strip DRC runs one after another on the decap-filled layout.
-  Neither can be cut without changing the sign-off command or the layout.
+  where sign-off's hold at the fast corner passes; not traced. In the glitch windows of run
+  G24 the SRAM models' placeholder hold checks of 1 ns flag 1,344 (virus) and 1,234
+  (sustained) events, each with at least 855 ps of margin where the SDF asks for 518 to
+  649 ps.
+- `make test` took 24 minutes in CI at the last stop (1,443 s, on the 2.3 grid layout), within
+  the 30-minute aim; the three new benches run beside the flow and add about a minute of
+  work there (50 s side by side on the repaired RTL). It was not rehearsed on this release.
 - Four mutants survive the sign-off command's mutant run, within its bars. One (an
   ingress term of `s_axis_tready`) is equivalent, one (bit 10 of `FRAMES`) needs 1,024
   frames, far beyond the bench's time, and two (the BIST compare enable and the tracker's
   clock-gate enable) change nothing at the ports. The sign-off configuration plants the
   last three as source faults, and `make frames-count`, `make bist-rtl` and `make
   gate-check` catch them. `doc/design_review.rst` lists each.
-- The layout tool's extractor gives short nets about 15% more capacitance than the
-  extractor that sign-off uses, so the ECO's own view of long setup paths is up to about
-  1.5% slow (86 ps on the worst path of the 2.0 layout). That errs on the safe side, and on
-  every figure under 1 ns the routed stages agree with sign-off within 15 ps
-  (`runs/flow_correlation.rst`).
 - The global router runs on the constraints as the routing stage loaded them, before any
   parasitics; the repair after it reads them again. Loading them from the clock port
   instead changed the route (run L21-2, not kept), so the router uses the constraints'
@@ -254,9 +262,9 @@ Open, and known:
 - Reading the constraints of three modes at six scenes takes about 47 s, and the stages
   now do it five times, so the flow takes about 5 minutes longer than in release 2.0.
 - Sign-off's power and `make ir-simulated` leave glitches out; `make glitch-power` measures
-  them (19.4% of the virus, 18.4% of the sustained workload on this layout) but stays
+  them (18.2% of the virus, 17.1% of the sustained workload on this layout) but stays
   outside CI and `make signoff`, since its timed simulations take about 90 minutes (run
-  G23b, beside other work). It charges every
+  G24, beside other work). It charges every
   glitch as a full transition, so its figures err high; it is at the typical corner only;
   the simulator does not apply the SDF's SRAM setup and hold checks, so the script holds
   each SRAM violation to the SDF's limit itself; and the settling rule (each unit's glitch
@@ -279,8 +287,8 @@ Open, and known:
   smallest via, and leaves scan shift and BIST activity, cell-internal Metal1, contacts and
   the macros' insides unchecked. Neither runs in CI: the grid check needs sign-off's IR
   output, and the signal check the gate-level virus window (`runs/em.rst`).
-- The clock tree leaves one leaf buffer (`clknet_leaf_594_clk`) with no load (three in the
-  first 2.3 layout).
+- The clock tree leaves four leaf buffers (`clknet_leaf_340_clk`, `_345_`, `_453_`, `_534_`)
+  with no load.
 - The lane array holds 0.942 of the groups' 0.947 mm2, so lane group 3 sits in the
   north-west corner above the ring column, with about 1 ns less slack on its drain than
   group 1 but every feed and drain path over 1.3 ns on the 2.1 placement (`doc/plan.rst`,
@@ -290,6 +298,31 @@ Open, and known:
   it (`doc/integration.rst`).
 
 ## Release notes
+
+### Release 2.4
+
+Release 2.4 is commit `97a6b0d` (commit `ecc7f2f` and the sign-off record of run F14; later
+commits add records, maps and documents). It repairs three faults of the 2.3 RTL: framing errors
+now cross to `lite_clk` on two toggles, so a burst of one-beat sets counts in full (40 counted
+35 before); the tracker takes one copy of `LOOP_GAIN` at the drain start, so a write or a lite
+reset during an update no longer moves some sites by the old gain and others by the new; and
+`BIST_EN` falls one edge after the rest of the BIST bus, so a `rst_n` pulse during the March no
+longer switches it next to an access. Each fault has a bench of its own in `make test`
+(`make framing-burst`, `make loop-gain-update`, `make bist-reset`) that fails on 2.3's RTL.
+The specification, the interface specification and the integration notes close thirteen gaps
+and correct the shift-mode port budgets of the two streams. The block was laid out anew by the
+whole flow on 2.3's grid, outline, macros, pins and limits; the placement stage now holds the
+west stream's batch counter and framing toggles at the stream's mouth, and the routing stage
+leaves single wires across macro edges to the detailed router (`runs/release24.rst`). Sign-off
+passed on a clean checkout (F14) and with `--release` (F15); `make stage-timing` and `make
+check-views` fail (Status); `make glitch-power` passes its function rule again (G24).
+The dynamic supply drop now misses its target at both corners under the virus (10.3% and 14.8%,
+run Y24), and `tb/pending` holds the locked list's rows that still fail.
+
+To rebuild it, check out `97a6b0d` with the installed tools and kit, and run `make signoff`
+(about 2 hours on 15 cores beside other work), then `make drc-full`, `make -j4 glitch-power`
+and `make ir-dynamic` (with `IR_DYNAMIC_PYTHON` naming a Python with SciPy; `make ir-dynamic`
+reads the outputs of `make ir-simulated`, which `make signoff` runs).
 
 ### Release 2.3
 

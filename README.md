@@ -246,9 +246,11 @@ Open, and known:
   G24 the SRAM models' placeholder hold checks of 1 ns flag 1,344 (virus) and 1,234
   (sustained) events, each with at least 855 ps of margin where the SDF asks for 518 to
   649 ps.
-- `make test` took 24 minutes in CI at the last stop (1,443 s, on the 2.3 grid layout), within
-  the 30-minute aim; the three new benches run beside the flow and add about a minute of
-  work there (50 s side by side on the repaired RTL). It was not rehearsed on this release.
+- `make test` took 24 minutes in CI at the last stop (1,443 s, on the 2.3 grid layout). A
+  rehearsal of commit `bd2800a` on a clean clone with an empty HOME (`.ci/run`, the machine
+  otherwise idle) gave 21 passed and 2 failed (`views`, `stage-timing`, above) in 39 minutes
+  (2,339 s), over the 30-minute aim: the flow took 545 s and the layout sign-off step 1,626 s,
+  most of it the sign-off command's routing check on the decap-filled layout.
 - Four mutants survive the sign-off command's mutant run, within its bars. One (an
   ingress term of `s_axis_tready`) is equivalent, one (bit 10 of `FRAMES`) needs 1,024
   frames, far beyond the bench's time, and two (the BIST compare enable and the tracker's

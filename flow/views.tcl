@@ -97,22 +97,8 @@ proc time_ns {seconds} {
   return [format %.5f [expr {$seconds * 1e9}]]
 }
 
-set report [open $dir/ports_$corner.rpt w]
-puts $report "# Port timing of $design at the $corner corner"
-puts $report "# kind port clock clock_edge data_edge ns endpoint"
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    dict set clock_ports [get_full_name $source] [get_name $clock]
-  }
-}
-
-foreach port [lsort -dictionary [lmap port [all_inputs] {get_full_name $port}]] {
-  if {[dict exists $clock_ports $port]} {
-    puts $report "clock $port [dict get $clock_ports $port]"
-    continue
-  }
-  set found 0
+proc input_figures {port} {
+  set figures {}
   foreach edge {rise fall} {
     set worst {}
     set ends [find_timing_paths -${edge}_from [get_ports $port] -path_delay max -group_path_count 1000000 \
@@ -148,12 +134,69 @@ foreach port [lsort -dictionary [lmap port [all_inputs] {get_full_name $port}]] 
       }
     }
     dict for {key figure} $worst {
-      puts $report [format "%s %s %s %s %s %.5f %s" [lindex $key 0] $port {*}[lrange $key 1 end] {*}$figure]
-      incr found
+      lappend figures [list [lindex $key 0] [lrange $key 1 end] {*}$figure]
     }
   }
-  if {!$found} {
+  return $figures
+}
+
+set report [open $dir/ports_$corner.rpt w]
+puts $report "# Port timing of $design at the $corner corner"
+puts $report "# kind port clock clock_edge data_edge ns endpoint"
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_full_name $source] [get_name $clock]
+  }
+}
+set inputs [lsort -dictionary [lmap port [all_inputs] {get_full_name $port}]]
+set data_inputs [lmap port $inputs {expr {[dict exists $clock_ports $port] ? [continue] : $port}}]
+
+# Other inputs as characterized
+# The model writer times each input with every other input at the last point of its transition axis, which
+# is that pin's max_transition in the model. Where inputs meet in one gate, as the read address bits do in
+# the register decode, the timer's slew merge takes the slow edges of the others, and the model's setup reads
+# up to 15 ps above the block's with quiet neighbours. The check's figures are taken the same way.
+set model [open $dir/${design}_$corner.lib]
+set text [read $model]
+close $model
+set axis_end {}
+foreach {match pin slew} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : input;[^\}]*?max_transition : ([0-9.eE+-]+);} $text] {
+  dict set axis_end $pin $slew
+}
+foreach port $data_inputs {
+  if {![dict exists $axis_end $port]} {
+    error "views: no max_transition for input $port in $dir/${design}_$corner.lib"
+  }
+  set_input_transition [dict get $axis_end $port] [get_ports $port]
+}
+
+foreach port $inputs {
+  if {[dict exists $clock_ports $port]} {
+    puts $report "clock $port [dict get $clock_ports $port]"
+    continue
+  }
+  set_input_transition 0 [get_ports $port]
+  set figures [input_figures $port]
+  set_input_transition [dict get $axis_end $port] [get_ports $port]
+  foreach figure $figures {
+    lassign $figure kind key value endpoint
+    puts $report [format "%s %s %s %s %s %.5f %s" $kind $port {*}$key $value $endpoint]
+  }
+  if {![llength $figures]} {
     puts $report "none $port"
+  }
+}
+
+# Other inputs quiet
+# The same setup figures with no transition at any input, which the model must not undercut.
+set_input_transition 0 [get_ports $data_inputs]
+foreach port $data_inputs {
+  foreach figure [input_figures $port] {
+    lassign $figure kind key value endpoint
+    if {$kind eq "setup"} {
+      puts $report [format "alone %s %s %s %s %.5f %s" $port {*}$key $value $endpoint]
+    }
   }
 }
 

@@ -7,9 +7,9 @@ import re
 import sys
 from pathlib import Path
 
-# A model figure may differ from the timer's by 3%, or by 10 ps where the figure is small. The model's setup
-# on the AXI4-Lite read address reads up to 12 ps above the timer's, and at the fast corner that figure is
-# only 0.25 ns.
+# A model figure may differ from the timer's by 3%, or by 10 ps where the figure is small. The timer's setup
+# figures are taken with the other inputs as the model writer holds them, at the end of their transition axis.
+# The same figures with quiet inputs ("alone") must not lie above the model by more than that.
 TOLERANCE = 0.03
 FLOOR_NS = 0.010
 BLOCKED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -382,7 +382,7 @@ def read_port_report(path):
             kind = words[0]
             if kind == "end":
                 ended = True
-            elif kind in ("setup", "clock_to_output", "through", "unclocked") and len(words) == 7:
+            elif kind in ("setup", "alone", "clock_to_output", "through", "unclocked") and len(words) == 7:
                 figures.append({"kind": kind, "port": words[1], "clock": words[2], "clock_edge": words[3],
                                 "data_edge": words[4], "ns": float(words[5]), "pin": words[6]})
             elif kind == "none" and len(words) == 2:
@@ -446,6 +446,23 @@ def check_timing(liberty, figures, other, signal_ports, clock_ports):
                         arcs[("through", arc["related"], port, "-", edge)] = ("delay", arc["tables"][table], pin)
 
     seen = set()
+    alone = [figure for figure in figures if figure["kind"] == "alone"]
+    figures = [figure for figure in figures if figure["kind"] != "alone"]
+    pessimism = (0.0, "")
+    for figure in alone:
+        clock_port = clock_ports.get(figure["clock"], figure["clock"])
+        key = ("setup", figure["port"], clock_port, figure["clock_edge"], figure["data_edge"])
+        if key not in arcs:
+            problems.append(f"{' '.join(key)}: the timer has {figure['ns']:.3f} ns with quiet inputs, "
+                            f"the model has no arc")
+            continue
+        model = table_value(arcs[key][1], {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0})
+        difference = model - figure["ns"]
+        if difference > pessimism[0]:
+            pessimism = (difference, " ".join(key))
+        if difference < -max(TOLERANCE * abs(figure["ns"]), FLOOR_NS):
+            problems.append(f"{' '.join(key)}: model {model:.3f} ns, under the timer's {figure['ns']:.3f} ns "
+                            f"with quiet inputs")
     for figure in figures:
         if figure["kind"] == "unclocked":
             notes.append(f"{figure['port']} {figure['data_edge']} ends at {figure['pin']}, a path delay end with no "
@@ -477,6 +494,8 @@ def check_timing(liberty, figures, other, signal_ports, clock_ports):
             problems.append(f"{port} is not in the port timing report")
     summary = (f"{compared} setup and clock-to-output figures compared, the largest difference "
                f"{worst[0] * 1000:.1f} ps ({worst[1]}) against {TOLERANCE:.0%} or {FLOOR_NS * 1000:.0f} ps; "
+               f"{len(alone)} setup figures with quiet inputs, the model at most {pessimism[0] * 1000:.1f} ps "
+               f"above ({pessimism[1] or 'none'}); "
                f"{sum(1 for kind in other.values() if kind == 'none')} ports untimed in the functional mode")
     return problems, summary, notes
 

@@ -12,10 +12,11 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Timing on extracted wires
-# Repairs see the slow corner's capacitance and the kit's via resistance, as sign-off reads them.
+# Repairs see the slow corner's capacitance and the kit's via resistance, as sign-off reads them, with the
+# layout tool's capacitance brought to sign-off's extractor.
 kit_via_resistance
 set rules $dir/slow.rules
-scaled_rules $platform/rcx_patterns.rules [dict get $capacitance_scale slow] $rules
+scaled_rules $platform/rcx_patterns.rules [expr {[dict get $capacitance_scale slow] * $layout_capacitance_scale}] $rules
 extract_parasitics -for_timing -ext_model_file $rules
 read_constraints
 timing_summary eco_start $dir/timing_start.rpt
@@ -77,7 +78,10 @@ detailed_route -output_drc $dir/drc.rpt -verbose 1
 source flow/fill.tcl
 check_placement
 
+# The repair moved clock arrivals (clock-pin slew buffers), so the port budgets are placed again on the new
+# parasitics before the summary.
 extract_parasitics -for_timing -ext_model_file $rules
+read_constraints
 timing_summary eco $dir/timing_eco.rpt
 
 # Checks
@@ -89,7 +93,7 @@ save_stage
 
 # Reports
 # Each corner with its own parasitics, as sign-off reads them
-corner_spef $platform/rcx_patterns.rules $dir {slow fast}
+corner_spef $platform/rcx_patterns.rules $dir {slow fast} $layout_capacitance_scale
 read_scene_spef $dir
 read_constraints
 timing_summary final $dir/timing.rpt

@@ -5,6 +5,13 @@
 # that the flow's slack follows sign-off's (runs record of the correlation).
 set capacitance_scale {slow 1.12 typical 1.0 fast 0.88}
 
+# Layout tool's extractor
+# On one routed DEF the layout tool's extractor gives the nets more capacitance than OpenROAD's, which sign-off
+# uses: 5.7% at the median over the nets above 2 fF of the release 2.4 layout, 9% at 2 to 4 fF and under 1%
+# above 64 fF. A long path of small nets then read 0.10 ns slower in the ECO than at sign-off. The stages that
+# extract in the layout tool scale its capacitance down by that median.
+set layout_capacitance_scale 0.946
+
 # Via resistance
 # The platform's wire estimates set each cut layer's resistance ten times lower than the technology LEF, and
 # the extraction reads the database's cut resistance. The LEF's values are put back before every extraction,
@@ -29,7 +36,7 @@ proc kit_via_resistance {} {
   close $lef
 }
 
-proc corner_spef {rules dir corners} {
+proc corner_spef {rules dir corners {extractor_scale 1.0}} {
   global capacitance_scale
   kit_via_resistance
   extract_parasitics -ext_model_file $rules
@@ -38,7 +45,7 @@ proc corner_spef {rules dir corners} {
   set text [read $source]
   close $source
   foreach corner $corners {
-    set scale [dict get $capacitance_scale $corner]
+    set scale [format %.6g [expr {[dict get $capacitance_scale $corner] * $extractor_scale}]]
     if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled] != 1} {
       error "corner_spef: no '*C_UNIT 1 PF' line in $dir/extracted.spef"
     }

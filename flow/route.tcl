@@ -113,7 +113,7 @@ save_stage
 # Timing on the detailed routes
 # Each corner with its own parasitics, as sign-off reads them
 set platform $::env(PLATFORM_DIR)
-corner_spef $platform/rcx_patterns.rules $dir {slow fast}
+corner_spef $platform/rcx_patterns.rules $dir {slow fast} $layout_capacitance_scale
 read_scene_spef $dir
 read_constraints
 timing_summary detailed_route $dir/timing.rpt

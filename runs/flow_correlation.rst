@@ -256,3 +256,81 @@ left its ports 0.189 ns clear and its worst path in the correction at +0.135 ns.
 no margin of its own, and its view of hold is within 1 ps of sign-off's, so the +0.041 ns at sign-off is
 what the 0.05 ns hold margin of the clock tree and global-route repairs left after routing. On 2.0 the ECO
 read its port hold 0.013 ns better than sign-off (+0.039 against +0.026).
+
+Release 2.4: the layout tool's capacitance scaled
+-------------------------------------------------
+
+On the first 2.4 layout (L24-4, run F14) ``make stage-timing`` failed: the ECO and final rows read
+setup 0.100 ns below sign-off's (+0.060 against +0.160 ns), port setup 49 to 68 ps below. The worst
+path of the ECO's own extraction is lane group 2's ``local_half`` to ``product_re[15]``, which reads
++0.060 ns there and +0.181 ns on OpenROAD's SPEF of the same DEF in the same session: 148 ps of it in
+the data path, every net 2 to 6% heavier, and 27 ps in the clocks. On the routed DEF of L24-4 the two
+extractors compare as follows (layout tool over OpenROAD, nets above 2 fF, typical rules, run X24):
+
+================  ======  ============  ======  ======
+Net capacitance   Nets    Median ratio  10%     90%
+================  ======  ============  ======  ======
+2 to 4 fF         21,806  1.089         1.037   1.160
+4 to 8 fF         14,586  1.067         1.023   1.128
+8 to 16 fF        19,571  1.057         1.017   1.112
+16 to 32 fF        9,517  1.031         1.003   1.070
+32 to 64 fF        4,195  1.018         0.996   1.045
+64 to 128 fF       2,891  1.010         0.989   1.031
+above 128 fF       2,118  1.006         0.989   1.022
+All               74,684  1.057         1.009   1.128
+================  ======  ============  ======  ======
+
+The excess behaves like a fraction of a femtofarad per net, which the rules file cannot express, and
+the extractor's options for coupling reach (``-cc_model``), coupling threshold and exact pricing change
+nothing. A context depth of one layer and an older engine take the median to 1.009 but leave the same
+slope. We scaled the capacitance instead, by the median, in every layout stage that extracts in the
+layout tool (the route stage's report and the ECO's repair and reports), and left OpenROAD's extraction
+for the views unscaled. The trials ran on L24-4's final database with the ECO's own extraction (slow
+rules) and its timing summary, against F14's tables (worst difference under 1 ns, any mode):
+
+==============================  ===============  ==============
+Layout tool's capacitance       Most below       Most above
+==============================  ===============  ==============
+as extracted (L24-4's ECO)      -0.100 (setup)   +0.003
+scaled by 0.97                  -0.054 (setup)   +0.009
+scaled by 0.96                  -0.039 (setup)   +0.011
+scaled by 0.946 (adopted)       -0.017 (setup)   +0.024 (shift setup)
+context depth 1, older engine   -0.034 (setup)   +0.011
+==============================  ===============  ==============
+
+No single factor serves both path kinds: the ``func`` worst path runs through many small nets and the
+``shift`` worst path through a few long ones, so the factor that centres one leaves the other about 20 ps
+off. At 0.946 the shift path reads 24 ps optimistic and the functional path 17 ps pessimistic.
+
+The ECO's closing summary also read the port budgets placed before its clock-pin slew buffers, since
+the constraints were read only after its first extraction. It now reads them again after its last
+extraction: on the new layout the ECO's port setup moved from +0.200 to +0.139 ns against sign-off's
++0.137 ns, with the database unchanged (DEF md5 ``735dd4845ff0`` before and after).
+
+Layout L24-5 is L24-4's route stage (unchanged, DEF md5 ``cbf1ec87b70c``) through the ECO with the
+scaled capacitance (commit ``a86efcc``). Its stages against sign-off's slack check on the same layout
+(run T24, ``signoff run --only slack``), in ns with the difference in parentheses. ``bist`` reads as
+``func``:
+
+==============  =====  ======  ================  ===============  ================  ===============
+Stage           Mode   Corner  Setup             Hold             Port setup        Port hold
+==============  =====  ======  ================  ===============  ================  ===============
+Sign-off        func   slow    +0.065            +0.191           +0.137            +0.205
+Sign-off        func   fast    +1.296            +0.034           +1.296            +0.034
+Sign-off        shift  slow    +0.948            +0.191           +11.804           +0.205
+Sign-off        shift  fast    +4.316            +0.034           +12.963           +0.034
+ECO start       func   slow    +0.064 (-0.001)   +0.221 (+0.030)  +0.172 (+0.035)   +0.221 (+0.016)
+ECO             func   slow    +0.078 (+0.013)   +0.194 (+0.003)  +0.139 (+0.002)   +0.208 (+0.003)
+ECO             func   fast    +1.277 (-0.019)   +0.023 (-0.011)  +1.277 (-0.019)   +0.033 (-0.001)
+ECO             shift  slow    +0.972 (+0.024)   +0.194 (+0.003)  +11.806 (+0.002)  +0.208 (+0.003)
+ECO             shift  fast    +4.220 (-0.096)   +0.023 (-0.011)  +12.944 (-0.019)  +0.033 (-0.001)
+Final           func   slow    +0.078 (+0.013)   +0.194 (+0.003)  +0.134 (-0.003)   +0.208 (+0.003)
+Final           func   fast    +1.296 (0.000)    +0.037 (+0.003)  +1.296 (0.000)    +0.037 (+0.003)
+Final           shift  slow    +0.972 (+0.024)   +0.194 (+0.003)  +11.801 (-0.003)  +0.208 (+0.003)
+Final           shift  fast    +4.327 (+0.011)   +0.037 (+0.003)  +12.963 (0.000)   +0.037 (+0.003)
+==============  =====  ======  ================  ===============  ================  ===============
+
+``make stage-timing`` passes, within 24 ps on every figure under 1 ns. The ECO started at +0.064 ns on
+its own extraction, where L24-4's started at -0.023 ns, so it made a smaller setup repair, and sign-off's
+setup slack is +0.065 ns against L24-4's +0.160 ns. The ECO now reads setup 13 ps optimistic, which its
+0.05 ns margin covers; its hold reads 11 ps pessimistic at the fast corner.

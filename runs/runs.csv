@@ -104,3 +104,12 @@ G24,release 2.4 layout in the working build (same DEF); make -j4 glitch-power: P
 F15,97a6b0d in the F14 checkout (ecc7f2f and F14's record); signoff run --release; SIGNOFF PASS 31 passed; record 20 of 20 (44 min),release sign-off,0.160 (func) 0.948 (shift),0.000,0.028,4 edges (capacity 0 usage 1),0,1999393
 Y24,release 2.4 layout in the working build (peak check of c61383f; selection and dumps held by make -o after the fix); make ir-dynamic: typical virus 10.32% (missed) sustained 7.95% (met); fast virus 14.79% sustained 11.65% (missed),dynamic supply drop,0.160 (func) 0.948 (shift),0.000,0.028,4 edges (capacity 0 usage 1),0,1999393
 D24,release 2.4 layout in the working build (same DEF as F14); make drc-full: 862 rules 0 markers (84 min),DRC with the kit's extra rules,0.160 (func) 0.948 (shift),0.000,0.028,4 edges (capacity 0 usage 1),0,1999393
+X24,L24-4 final DEF; the layout tool's extraction (typical rules; options and older engines) against OpenROAD's: median ratio 1.057 over 74684 nets above 2 fF (1.089 at 2-4 fF; 1.006 above 128 fF); ECO-view trials with the capacitance scaled by 0.97/0.96/0.946: worst stage figure -0.054/-0.039/-0.017 ns against F14 (was -0.100),extraction correlation,0.060 (ECO view) 0.160 (sign-off),0.000,0.028,4 edges (capacity 0 usage 1),0,1999393
+V24,L24-4 views; timing model writer probe: each read address setup figure with the other inputs at their axis ends equals the model within 0.1 ps (s_axil_araddr[11] 0.40793 against 0.40804 ns; quiet inputs 0.39520); views.tcl/check_views.py of 01c0a9d: check-views 14 of 14,hand-off views,0.160 (func) 0.948 (shift),0.000,0.028,4 edges (capacity 0 usage 1),0,1999393
+L24-5,a86efcc working build: L24-4's route stage (DEF cbf1ec87b70c) through the ECO with the layout tool's capacitance scaled by 0.946 (DEF md5 735dd4845ff0); ECO start +0.064 end +0.078,ECO stage and fill,0.078 (flow) 0.972 (shift),0.000,0.023 (flow),4 edges (capacity 0 usage 1),0,1999086
+T24,L24-5 working build; signoff run --only slack: setup 0.065 hold 0.034; make stage-timing PASS within 24 ps,slack check,0.065 (func) 0.948 (shift),0.000,0.034,4 edges (capacity 0 usage 1),0,1999086
+F16,a86efcc clean checkout (same DEF as L24-5); make signoff with --record; SIGNOFF PASS 30 passed 4 N/A; every project check passed (stage-timing within 24 ps; check-views 14 of 14; timing within 3 ps),whole sign-off and own checks,0.065 (func) 0.948 (shift),0.000,0.034,4 edges (capacity 0 usage 1),0,1999086
+D24b,release 2.4 layout L24-5 in the working build (same DEF as F16); make drc-full: 862 rules 0 markers (81 min); a first start beside F16 was stopped at half an hour for memory (no result),DRC with the kit's extra rules,0.065 (func) 0.948 (shift),0.000,0.034,4 edges (capacity 0 usage 1),0,1999086
+F17,ebbec8c in the F16 checkout (a86efcc and F16's record); signoff run --release; SIGNOFF PASS 31 passed; record 20 of 20 (56 min beside D24b G24b Y24b),release sign-off,0.065 (func) 0.948 (shift),0.000,0.034,4 edges (capacity 0 usage 1),0,1999086
+G24b,release 2.4 layout L24-5 in the working build (same DEF as F16; F16's sign-off folder copied in for the EM step); make -j4 glitch-power: PASS (function rule passes); virus 266.33 mW (glitch 18.24%) sustained 254.72 mW (17.10%); IR with glitches 0.786/0.713% and 0.607/0.554%; EM grid 57.8% signal 51.4%,glitch power; IR and EM with glitches,0.065 (func) 0.948 (shift),0.000,0.034,4 edges (capacity 0 usage 1),0,1999086
+Y24b,release 2.4 layout L24-5 in the working build (from scratch after make ir-simulated); make ir-dynamic: typical virus 11.83% (missed) sustained 9.28% (met); fast virus 13.89% sustained 11.59% (missed); proofs pass; charge within 0.72%; half step 5.90%,dynamic supply drop,0.065 (func) 0.948 (shift),0.000,0.034,4 edges (capacity 0 usage 1),0,1999086

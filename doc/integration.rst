@@ -341,7 +341,7 @@ Power with glitches
 Sign-off's power and the rows above count no glitches, because their activity
 comes from simulations without cell delays. ``make glitch-power`` runs the
 routed netlist with the layout's delays at the typical corner over the same
-5,700-cycle windows as a run without them (run G24 on the release 2.4 layout,
+5,700-cycle windows as a run without them (run G24b on the release 2.4 layout,
 ``runs/release24.rst``). Every register and SRAM read toggles as without
 delays, and no net stays unknown a clock period longer. The chip should budget
 the block's supply from the figures with glitches:
@@ -352,24 +352,24 @@ Group (mW)     Virus        Virus, with  Sustained      Sustained,
 =============  ===========  ===========  =============  =============
 Sequential     94.9         108.3        92.2           103.9
 Combinational  54.2         89.3         51.6           83.4
-Clock          30.7         30.7         30.7           30.7
+Clock          30.6         30.6         30.6           30.6
 Macros         38.2         38.2         36.8           36.9
-Total          217.9        266.4        211.3          254.8
+Total          217.8        266.3        211.2          254.7
 =============  ===========  ===========  =============  =============
 
 Glitches make up 18.2% of the virus power and 17.1% of the sustained
-workload's, almost all of it (92.2% and 96.8%) in the four lane groups, whose
+workload's, almost all of it (92.2% and 96.7%) in the four lane groups, whose
 multipliers' partial-product trees glitch. The virus stays the heavier load, by
 11.6 mW. These are typical-corner figures, and each glitch is charged as a full
 transition, so they err high.
 
 With glitches the drop reads 0.786% (``VDD``) and 0.713% (``VSS``) at 1.25
-times the virus power (333.0 mW), and 0.607% and 0.554% under the sustained
-workload (254.8 mW), against the 2% limit (run G24).
+times the virus power (332.9 mW), and 0.607% and 0.554% under the sustained
+workload (254.7 mW), against the 2% limit (run G24b).
 
 The project's older IR script (``make ir-sustained``) lets the timer propagate
 the RTL registers' toggle rates through the logic instead. It reads 460 mW for
-the sustained workload and 1.39% of drop on ``VSS`` (run F14), because the propagation
+the sustained workload and 1.39% of drop on ``VSS`` (run F16), because the propagation
 adds the toggles of every input of the lane multipliers' gates as if they
 never switched together (the run record "Virus power: sign-off against the IR
 script" measures it). Those figures are kept as an upper bound, not as the
@@ -382,12 +382,13 @@ The block's supply current is far from steady. At 1.25 times the virus power
 with glitches it peaks at about 1.6 A (typical corner, run Y23) and 2.5 A (fast
 corner) within half a nanosecond of each clock edge, against a mean of about
 0.35 A and 0.4 A, because the flip-flops, the macros and the lane multipliers
-all draw their charge there. ``make ir-dynamic`` (run Y24,
+all draw their charge there. ``make ir-dynamic`` (run Y24b,
 ``runs/release24.rst``) solves both rails of the block grid with ideal taps
-and the block's own capacitance. Its peak effective drop is 10.3% of the
-supply at the typical corner and 14.8% at the fast corner, at a correction
-register on the east core edge, and 7.4 to 14.0% in the lane groups, against
-the specification's 10%, which both corners miss. The chip's grid, package and
+and the block's own capacitance. Its peak effective drop is 11.8% of the
+supply at the typical corner, at a clock buffer of the east logic, and 13.9%
+at the fast corner, at a leaf clock buffer of lane group 2 in the south-west
+corner, and 7.4 to 13.9% in the lane groups, against the specification's 10%,
+which both corners miss. The chip's grid, package and
 inductance come on top.
 
 Capacitance between the rails, as the block holds it, is 4.24 nF of decap cells
@@ -404,12 +405,12 @@ Lane group 0          314 / 352     191 / 255     0.387        0.084        57
 Lane group 1          313 / 348     192 / 254     0.300        0.085        46
 Lane group 2          298 / 331     180 / 240     0.294        0.082        45
 Lane group 3          307 / 339     183 / 243     0.321        0.083        49
-Store banks           296 / 391     162 / 258     1.361        0.039        168
-East logic            289 / 323     163 / 221     0.597        0.094        83
+Store banks           296 / 390     164 / 263     1.362        0.039        168
+East logic            289 / 322     158 / 217     0.597        0.094        83
 Tracker and control   200 / 222     116 / 153     0.470        0.114        70
 ====================  ============  ============  ===========  ===========  ============
 
-The first two columns give the typical and the fast corner (run Y24). "Held at 10%" is
+The first two columns give the typical and the fast corner (run Y24b). "Held at 10%" is
 the charge that the region's own capacitance gives up within a drop of 10% of
 the typical supply. The lane groups hold about a quarter of the charge that
 they draw above the cycle's mean, and the rest must come through the grid from
@@ -446,7 +447,7 @@ Layer                       Worst ratio   Where
 ==========================  ============  ==============================
 Metal1                      45.1%         rail under the north-west ``VDD`` feeder
 Metal4                      13.4%         a store macro's pin, north side
-Metal5                      27.0%         south store macro's strap, under the south ``VSS`` tap
+Metal5                      26.9%         south store macro's strap, under the south ``VSS`` tap
 TopMetal1                   12.7%         feeder under the north-west ``VSS`` tap
 TopMetal2                   5.0%          strap beside the south-west ``VDD`` tap
 Via1 to Via4                8.5%          rail stack (eight cuts), north-west ``VDD`` tap
@@ -455,8 +456,8 @@ TopVia2                     5.1%          north-west ``VSS`` tap, four cuts
 Signal and clock nets       51.4%         a macro clock trunk, single Via1
 ==========================  ============  ==============================
 
-These are the release 2.4 layout's figures (run F14). The grid ratios are at
-1.25 times the virus power, 271.5 mW. The Metal5 and TopVia1 peaks lie over the
+These are the release 2.4 layout's figures (run F16). The grid ratios are at
+1.25 times the virus power, 271.3 mW. The Metal5 and TopVia1 peaks lie over the
 southernmost store macro, right under the south ``VSS`` tap at x = 2176.8 um,
 where that tap's current comes down through the macro's straps. Each tap's
 current at that load is below, with the sustained workload's beside it. The
@@ -468,17 +469,17 @@ Tap                VDD x1.25   VDD sust.   VSS x1.25   VSS sust.
 =================  ==========  ==========  ==========  ==========
 North, x = W/6     48.0 mA     37.4 mA     57.2 mA     44.6 mA
 North, x = W/2     41.4 mA     32.2 mA     46.9 mA     36.4 mA
-North, x = 5W/6    34.2 mA     26.4 mA     38.3 mA     29.5 mA
-South, x = W/3     54.7 mA     42.7 mA     44.5 mA     34.8 mA
+North, x = 5W/6    34.2 mA     26.4 mA     38.2 mA     29.5 mA
+South, x = W/3     54.6 mA     42.7 mA     44.5 mA     34.8 mA
 South, x = 2W/3    47.8 mA     37.2 mA     39.3 mA     30.6 mA
-Sum                226.1 mA    176.0 mA    226.1 mA    176.0 mA
+Sum                226.0 mA    175.9 mA    226.0 mA    175.9 mA
 =================  ==========  ==========  ==========  ==========
 
 The taps do not share evenly: the west taps, nearest the ring column and the
-lane array, carry up to 1.6 times the east ones. With glitches (run G24)
+lane array, carry up to 1.6 times the east ones. With glitches (run G24b)
 every ratio stays under 60% of its limit: the grid's worst is 57.8% (the same
 Metal1 rail) at 1.25 times the virus power with glitches, where the taps carry
-41.8 to 67.0 mA on ``VDD`` and 46.7 to 70.8 mA on ``VSS`` (277.5 mA a rail),
+41.8 to 67.0 mA on ``VDD`` and 46.7 to 70.8 mA on ``VSS`` (277.4 mA a rail),
 and the signal nets' worst is unchanged at 51.4%, since clock nets do not
 glitch. A chip feed sized for 75 mA a tap covers the block with glitches at
 1.25 times the virus power.
@@ -543,12 +544,20 @@ the timer's figures at the ports on the final database, corner by corner. It
 compares like with like: the model's check tables at zero clock and data slew
 against the timer with no driver at the inputs, and its delay tables at zero
 clock slew and the pin's own load against the timer with no load outside the
-outputs. The check allows 3% of a figure, or 10 ps where that is more. On
-this layout all 494 figures of each corner agree within it. The largest
-difference is 10.7 ps at the slow corner, on the 5.50 ns clock-to-output arc
-of ``scan_out[3]``, and 8.1 and 8.4 ps at the typical and fast corners. No
-model figure lies below the timer's by more than the 0.01 ps to which both are
-rounded.
+outputs. The model writer characterizes each input with every other input at
+the end of its transition axis (about 2.5 ns), so the timer's setup figures are
+taken the same way, and again with quiet inputs. The check allows 3% of a
+figure, or 10 ps where that is more, and fails a model that lies under the
+quiet-input figures by more than that. On this layout all 494 figures of each
+corner agree within it (run F16). The largest difference is 9.6 ps at the slow
+corner, on the clock-to-output arc of ``scan_out[8]``, and 7.5 and 3.3 ps at the
+typical and fast corners.
+
+Against the block with quiet inputs, the models' setup on the AXI4-Lite read
+address is up to 15.2 ps (slow), 12.8 ps (typical) and 8.3 ps (fast) high.
+The address bits meet in the register decode, and the timer's slew merge takes
+the slow edges that the writer gives the other bits. This errs on the safe side
+at the chip, and every other setup figure agrees within 3 ps.
 
 Known limits
 ------------

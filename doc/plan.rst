@@ -283,13 +283,14 @@ toggles (Clocks, resets and modes), the tracker takes ``LOOP_GAIN`` once at the
 drain start (Fringe tracker), and ``*_BIST_EN`` falls one edge after the rest of
 the BIST bus (Memory BIST). Each repair has a bench of its own. The block is laid
 out anew by the same flow, with the west stream's batch counter and framing
-toggles held at the stream's mouth in global placement (Floorplan, Pins).
+toggles held at the stream's mouth in global placement (Floorplan, Pins). The
+routed stages scale the layout tool's extracted capacitance by 0.946, so that
+their slack follows sign-off's extractor within 30 ps.
 
-As built: the release 2.4 layout is signed off by the sign-off command (runs F14
-and F15). Setup is +0.160 ns and hold +0.028 ns. At 1.25 times the virus the
-peak effective drop is 10.3% at the typical corner and 14.8% at the fast corner,
-and under the sustained workload 8.0% and 11.7% (run Y24): the new placement put
-a correction register on the east core edge again, and only the typical
+As built: the release 2.4 layout is signed off by the sign-off command (runs F16
+and F17). Setup is +0.065 ns and hold +0.034 ns. At 1.25 times the virus the
+peak effective drop is 11.8% at the typical corner and 13.9% at the fast corner,
+and under the sustained workload 9.3% and 11.6% (run Y24b), so only the typical
 corner's sustained workload meets the target.
 
 Ring depth and back-pressure
@@ -1610,8 +1611,8 @@ the XOR and XNOR gates of the lane multipliers and the commonest small gates.
 All other cells and the macros count as none, so the block's capacitance is a
 lower bound, and so is every figure below that rests on it.
 
-The release 2.4 layout holds 106,666 ``sg13g2_decap_8`` and 25,608
-``sg13g2_decap_4`` cells, 1.541 mm2 of free sites (run Y24, ``make
+The release 2.4 layout holds 106,693 ``sg13g2_decap_8`` and 25,604
+``sg13g2_decap_4`` cells, 1.541 mm2 of free sites (run Y24b, ``make
 decap-report``; release 2.3's layout held 108,112 and 24,994, 4.283 nF). Each
 cell takes the region of the nearest cells
 that belong to a unit, as in the dynamic drop below.
@@ -1745,21 +1746,23 @@ ends and the four-cut rail stacks, and three grid attempts followed
 edge pair with ``VDD`` outside (DG1), with eight-cut stacks west of the store
 (DG2), and with eight-cut stacks everywhere (DG3). Release 2.3 builds DG3
 (section Routing and grid), and release 2.4 keeps that grid with a placement
-of its own. With decap (run Y24; release 2.3's layout in brackets, run Y23b):
+of its own. With decap (run Y24b; release 2.3's layout in brackets, run Y23b):
 
 =====================  ======================  ======================  ======================
 Case                   Typical                 Fast                    Lane groups (typ/fast)
 =====================  ======================  ======================  ======================
-Virus x 1.25           10.3% (124 mV) [9.6%]   14.8% (195 mV) [13.5%]  7.4-9.3% / 11.0-14.0%
-Sustained workload     8.0% (95 mV) [8.0%]     11.7% (154 mV) [11.8%]  6.0-8.0% / 8.7-11.7%
+Virus x 1.25           11.8% (142 mV) [9.6%]   13.9% (183 mV) [13.5%]  7.4-9.3% / 11.0-13.9%
+Sustained workload     9.3% (111 mV) [8.0%]    11.6% (153 mV) [11.8%]  6.0-7.9% / 8.8-11.6%
 =====================  ======================  ======================  ======================
 
-Only the typical corner's sustained workload meets the target. Under the virus
-the worst cell is a correction register on the east core edge again
-(``u_correction.skid_data[11]``), where the new placement put it, and under the
-sustained workload lane group 2 on the south edge. At the fast worst the split
-gives Metal1 79.5, the rail stacks 68.7 and TopMetal1 48.0 of 222.4 mV (static
-at the peak bin). The levers left are slots in the corridor between the store
+Only the typical corner's sustained workload meets the target. At the typical
+corner the worst cell is a large clock buffer of the east logic
+(``clkbuf_6_49_0_clk`` at (2785, 1079) um), at the fast corner a leaf clock
+buffer of lane group 2 in the south-west corner (``clkbuf_leaf_10__001577_`` at
+(38, 59) um), and under the sustained workload lane group 2 on the south edge.
+At the fast worst the split gives the rail stacks 65.7, TopMetal1 47.9,
+TopMetal2 36.0 and Metal1 28.6 of 201.4 mV (static at the peak bin), since that
+corner lies far from every tap. The levers left are slots in the corridor between the store
 columns, wider top metals within the 70% density, keeping the correction's
 registers off the east edge, and decap or smaller drivers beside the large
 buffers, which changes placement; the chip's decap and package come on top of

@@ -113,3 +113,4 @@ D24b,release 2.4 layout L24-5 in the working build (same DEF as F16); make drc-f
 F17,ebbec8c in the F16 checkout (a86efcc and F16's record); signoff run --release; SIGNOFF PASS 31 passed; record 20 of 20 (56 min beside D24b G24b Y24b),release sign-off,0.065 (func) 0.948 (shift),0.000,0.034,4 edges (capacity 0 usage 1),0,1999086
 G24b,release 2.4 layout L24-5 in the working build (same DEF as F16; F16's sign-off folder copied in for the EM step); make -j4 glitch-power: PASS (function rule passes); virus 266.33 mW (glitch 18.24%) sustained 254.72 mW (17.10%); IR with glitches 0.786/0.713% and 0.607/0.554%; EM grid 57.8% signal 51.4%,glitch power; IR and EM with glitches,0.065 (func) 0.948 (shift),0.000,0.034,4 edges (capacity 0 usage 1),0,1999086
 Y24b,release 2.4 layout L24-5 in the working build (from scratch after make ir-simulated); make ir-dynamic: typical virus 11.83% (missed) sustained 9.28% (met); fast virus 13.89% sustained 11.59% (missed); proofs pass; charge within 0.72%; half step 5.90%,dynamic supply drop,0.065 (func) 0.948 (shift),0.000,0.034,4 edges (capacity 0 usage 1),0,1999086
+CI25,f7b96fa clean clone with an empty HOME; .ci/run (make test): 23 passed 0 failed in 33.0 min (flow 525 s; layout sign-off 1317 s),CI rehearsal,0.065 (func) 0.948 (shift),0.000,0.034,4 edges (capacity 0 usage 1),0,1999086

@@ -249,11 +249,11 @@ Open, and known:
   G24b the SRAM models' placeholder hold checks of 1 ns flag 2,061 (virus) and 2,420
   (sustained) events, each with at least 857 ps of margin where the SDF asks for 518 to
   649 ps.
-- `make test` took 24 minutes in CI at the last stop (1,443 s, on the 2.3 grid layout). A
-  rehearsal of commit `bd2800a` on a clean clone with an empty HOME (`.ci/run`, the machine
-  otherwise idle) gave 21 passed and 2 failed (`views`, `stage-timing`, above) in 39 minutes
-  (2,339 s), over the 30-minute aim: the flow took 545 s and the layout sign-off step 1,626 s,
-  most of it the sign-off command's routing check on the decap-filled layout.
+- `make test` took 24 minutes in CI at the last landed stop (1,443 s, on the 2.3 grid
+  layout). A rehearsal of commit `f7b96fa` on a clean clone with an empty HOME (`.ci/run`,
+  the machine otherwise idle) gave 23 passed and 0 failed in 33 minutes (1,981 s), over the
+  30-minute aim: the flow took 525 s and the layout sign-off step 1,317 s, most of it the
+  sign-off command's routing check on the decap-filled layout.
 - Four mutants survive the sign-off command's mutant run, within its bars. One (an
   ingress term of `s_axis_tready`) is equivalent, one (bit 10 of `FRAMES`) needs 1,024
   frames, far beyond the bench's time, and two (the BIST compare enable and the tracker's

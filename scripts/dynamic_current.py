@@ -1237,9 +1237,60 @@ def spread(instances, times, charge, width, start, bins, bin_ps):
     bin_index = first[owner] + offset
     overlap = np.minimum(end[owner], (bin_index + 1) * bin_ps) - np.maximum(begin[owner], bin_index * bin_ps)
     part = charge[owner] * overlap / width[owner]
-    # Pulses that reach past either end of the segment keep their charge in its first or last bin.
-    bin_index = np.clip(bin_index, 0, bins - 1)
-    return instances[owner], bin_index, part
+    # The parts of pulses that reach past either end of the segment lie outside the simulated time and are left
+    # out. Kept in the first or last bin, as up to release 2.4, they raised that 10 ps bin to several times the
+    # pulse's own current: a clock buffer in mid-transition at a segment's end drew 9.8 to 11.1 mA there against
+    # 1.9 mA in its other bins, and took the block's worst peak at the last step of the solve.
+    inside = (bin_index >= 0) & (bin_index < bins)
+    return instances[owner][inside], bin_index[inside], part[inside]
+
+
+def spread_check(spread_function=None):
+    """Pulses at and across the ends of a 10-bin segment against their exact share of each bin.
+
+    Returns (passed, line). The same pulses through a version that keeps the outside parts in the end bins must
+    fail, or the check itself is taken as broken."""
+    bin_ps, bins = 10.0, 10
+    instances = np.array([0, 1, 2, 3])
+    centre = np.array([95.0, 0.0, 50.0, 104.0])
+    width = np.array([100.0, 60.0, 20.0, 30.0])
+    charge = np.array([1e-12, 2e-12, 3e-12, 4e-12])
+
+    def expected():
+        table = np.zeros((len(instances), bins))
+        for number in range(len(instances)):
+            begin, end = centre[number] - width[number] / 2, centre[number] + width[number] / 2
+            for index in range(bins):
+                overlap = max(0.0, min(end, (index + 1) * bin_ps) - max(begin, index * bin_ps))
+                table[number, index] = charge[number] * overlap / width[number]
+        return table
+
+    def measured(function):
+        owner, index, part = function(instances, centre, charge, width, 0.0, bins, bin_ps)
+        table = np.zeros((len(instances), bins))
+        np.add.at(table, (owner, index), part)
+        return table
+
+    def clipped(*args):
+        owner, index, part = spread(*args)
+        whole = np.bincount(owner, weights=part, minlength=len(args[0]))
+        # The release 2.4 rule: what lies outside goes to the first or last bin.
+        lost = args[2][: len(whole)] - whole
+        late = args[1] > args[5] * args[6] / 2
+        extra_index = np.where(late, args[5] - 1, 0)
+        return (np.concatenate([owner, np.arange(len(whole))]), np.concatenate([index, extra_index]),
+                np.concatenate([part, lost]))
+
+    reference = expected()
+    error = np.abs(measured(spread_function or spread) - reference).max() / charge.max()
+    control = np.abs(measured(clipped) - reference).max() / charge.max()
+    passed = error < 1e-9 and control > 1e-3
+    line = (f"segment ends: {len(instances)} pulses across and inside a {bins}-bin segment, largest bin error "
+            f"{100 * error:.2e}% of a pulse's charge; the version that keeps outside parts in the end bins is "
+            f"{100 * control:.1f}% off and fails as it must")
+    if control <= 1e-3:
+        line = f"segment ends: the check does not tell a clipping version apart ({100 * control:.2e}% off)"
+    return passed, line
 
 
 def net_activity(stretch, report_from, design):
@@ -1577,6 +1628,10 @@ def command_events(arguments):
               f"when-states read as unknown: {counters['unknown when-states']:.0f}, output events without an input change "
               f"in their segment: {counters['output events without an input change']:.0f}, unknown values: "
               f"{counters['unknown transitions']:.0f}", ""]
+    spread_passed, spread_line = spread_check()
+    lines += [spread_line, ""]
+    if not spread_passed:
+        failed.append(spread_line)
     lines.append(f"Peaks: the rising clock arrives {early:.0f} to {late:.0f} ps after the port's rising edge, clock "
                  f"to output up to {clock_to_output:.0f} ps, the falling clock {fall_early:.0f} to {fall_late:.0f} ps "
                  f"after the port's falling edge")

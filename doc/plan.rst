@@ -1288,11 +1288,6 @@ channel loses height.
 
 Halos of at least 20 um keep cells off macro edges outside the channels.
 
-The strip south of the lowest ring macro, where the csr sits, is the place in
-the core farthest from the supply taps (Routing and grid). Global placement holds it
-to 30% cell density, so that whatever logic lands there draws little current;
-left free, the placer once filled it to 56% with a lane group's registers.
-
 Lane groups
 -----------
 
@@ -1418,11 +1413,9 @@ Routing and grid
 ----------------
 
 Signals route on Metal1 to Metal5. The macros block Metal1 to Metal3 and most
-of Metal4, so a signal crosses a ring macro on Metal5, which runs horizontally.
-The store macros are closed to global routes on Metal4 and Metal5: a route over
-one could reach a pin in the row beside it only through the macro's edge gcell,
-which has no vertical capacity in the router's grid (four such wires in the
-first release 2.4 layout). No path relies on crossing a macro north to south.
+of Metal4, so a signal crosses a macro on Metal5, which runs horizontally, and
+in the router's hands also on Metal4 between the macros' Metal4 supply pins.
+No path relies on crossing a macro north to south.
 
 The grid uses Metal1 rails, Metal5 straps over the macros, TopMetal1 straps
 running north to south and TopMetal2 straps running east to west. The Metal5

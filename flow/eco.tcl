@@ -10,10 +10,6 @@ set dir $::env(STAGE_DIR)
 set platform $::env(PLATFORM_DIR)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-close_store_macros
 
 # Timing on extracted wires
 # Repairs see the slow corner's capacitance and the kit's via resistance, as sign-off reads them, with the

@@ -21,10 +21,6 @@ set store_channel 146.0
 # Most cell density in a channel during global placement, in percent.
 set ring_channel_density 50
 set store_channel_density 20
-# Most cell density, in percent, in the strip south of the lowest ring macro during global placement (the
-# place farthest from the supply taps): about half of what the open die takes, so that even the lane groups'
-# registers there draw half the current that they drew at the first release 2.4 placement.
-set corner_strip_density 30
 # Space between the two store macros of one row. It holds no cells and serves as a vertical corridor from the
 # middle of each store channel to the logic between the banks. At 40 and 80 um it overflowed, and at 110 um
 # by a track at 32 lanes.

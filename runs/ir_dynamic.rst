@@ -229,7 +229,14 @@ Zero capacitance against static solutions     0.0000 uV over 8 steps (largest dr
 Peaks at the SDF clock arrivals               every kept cycle, both corners                    the zero-delay run of the same cycles
 Missing or unread inputs                      24 of 24 stopped the run                         \-
 Half time step (virus, typical, segment 0)    163.8 mV against 166.0 mV (1.30%)                \-
+Pulses at a segment's ends (from bf42031)     exact share in every bin; the end-bin version      the release 2.4 spread function
+                                              63.3% off and refused
 ============================================  ===============================================  ===================================
+
+The figures of runs Y23 and Y23b above were made with the events step of release 2.3, which kept the part
+of a pulse past a segment's end in the segment's last bin. That rule raised the last step of a segment on
+the release 2.4 layout (``runs/layout25.rst``); whether Y23b's worst cells lay at such a step was not
+checked.
 
 The charge check compares each region's current, averaged over the reported bins, with the timer's power
 for the same cycles (read from the same dump). Evaluated at each event, the when-states charge 3.6% more

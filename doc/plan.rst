@@ -1759,9 +1759,13 @@ Sustained workload     9.3% (111 mV) [8.0%]    11.6% (153 mV) [11.8%]  6.0-7.9% 
 
 Only the typical corner's sustained workload meets the target. At the typical
 corner the worst cell is a large clock buffer of the east logic
-(``clkbuf_6_49_0_clk`` at (2785, 1079) um), at the fast corner a leaf clock
-buffer of lane group 2 in the south-west corner (``clkbuf_leaf_10__001577_`` at
-(38, 59) um), and under the sustained workload lane group 2 on the south edge.
+(``clkbuf_6_49_0_clk`` at (2785, 1079) um) at the last step of a segment, where
+the events of that run kept the cut ends of pulses (Current in time); the run's
+highest typical peaks elsewhere are 9.3% and 7.9%. At the fast corner the worst
+cell is a leaf clock buffer of lane group 2 in the south-west corner
+(``clkbuf_leaf_10__001577_`` at (38, 59) um), in the strip south of the lowest
+ring macro that this placement filled with the group's registers, and under the
+sustained workload lane group 2 on the south edge.
 At the fast worst the split gives the rail stacks 65.7, TopMetal1 47.9,
 TopMetal2 36.0 and Metal1 28.6 of 201.4 mV (static at the peak bin), since that
 corner lies far from every tap. The levers left are slots in the corridor between the store

@@ -22,10 +22,14 @@ the west edge, the four lane groups between it and the store, and the visibility
 north-east and south-east corners with the east logic between them.
 
 Release 2.4 is signed off by the sign-off command (runs F16 and F17, SIGNOFF PASS), and every
-project check of `make signoff` passes. The dynamic supply drop misses the specification's 10%
-at 1.25 times the virus current at both corners, 11.8% typical and 13.9% fast, and under the
-sustained workload at the fast corner, 11.6%, against 9.3% typical (run Y24b). This miss stands
-in `tb/pending`.
+project check of `make signoff` passes. Two checks fail on its layout and stand in `tb/pending`:
+the dynamic supply drop misses the specification's 10% at 1.25 times the virus current at the
+fast corner, 13.9%, and under the sustained workload at the fast corner, 11.6% (run Y24b), and
+`make overflow` finds four single wires across store macro edges in the global route after
+repair (run F16). Run Y24b's typical-corner figures, 11.8% and 9.3%, lie at the last step of a
+segment, where the dynamic current of release 2.4 piled the cut ends of pulses; that rule is
+mended, and the run was not made again. A candidate layout that removes the overflow and lowers
+the dynamic drop (L25-1) fails two other checks and is not adopted (Status).
 
 ## Targets and results
 
@@ -60,7 +64,7 @@ are the kit's DC average figures at 105 C (`doc/plan.rst`, section Electromigrat
 | DRC (kit's main rules, no waiver), LVS | clean | 0 markers, LVS clean with the 132,297 decap cells | F16 |
 | DRC with the kit's extra rules (862 rules) | 0 markers | 0 markers (81 minutes, on the working build's GDS of the same DEF) | D24b |
 | Cells, pins and wires against the plain-fill layout of the same run (frozen check) | no change | 20 of 20 items, no change | F16, `make fill-frozen` |
-| Router and antenna violations, global route overflow | 0 | 0, 0; the global route lists **4 gcell edges at store macro edges with one wire and no capacity**, left to the detailed router (`make overflow` fails on them) | F16, `make overflow` |
+| Router and antenna violations, global route overflow | 0 | 0, 0; the global route lists **4 gcell edges at store macro edges with one wire and no capacity**, left to the detailed router (`make overflow` fails on them; in `tb/pending`) | F16, `make overflow` |
 | Macro clock lead (review DR-10) | >= 0.6 ns | 1.057 to 1.475 ns, slow corner | F16, `make clocks` |
 | `lite_clk` insertion against `clk` (review DR-12) | within 0.2 ns | 0.150 ns slow, 0.093 ns fast | F16, `make clocks` |
 | Clock-pin slew, typical corner | <= 150 ps | 119 ps | F16, `make clocks` |
@@ -77,10 +81,10 @@ are the kit's DC average figures at 105 C (`doc/plan.rst`, section Electromigrat
 | The virus as the heaviest load, with glitches | virus >= sustained | 11.6 mW above the sustained workload | G24b |
 | Electromigration at the power with glitches | <= 100% | grid 57.8% (Metal1 at 1.25 times the virus), signal 51.4%; taps 41.8 to 67.0 mA on `VDD`, 46.7 to 70.8 mA on `VSS` | G24b |
 | Decap between the rails (reported) | reported | 132,297 cells, 1.541 mm2, 4.24 nF typical, 4.41 nF fast; 1.30 nF in the lane groups | Y24b, `make decap-report` |
-| Peak effective dynamic drop, 1.25 times the virus with glitches, with decap | <= 10% of the corner's supply | **typical 11.8% (142.0 mV), fast 13.9% (183.3 mV), missed**, at a clock buffer of the east logic and at a leaf clock buffer of lane group 2 in the south-west corner; lane groups 7.4 to 9.3% and 11.0 to 13.9% (first 2.4 layout: 10.3% and 14.8%) | Y24b, `make ir-dynamic` |
-| Peak effective dynamic drop, sustained workload with glitches, with decap | <= 10% of the corner's supply | typical 9.3%, met; **fast 11.6%, missed**, in lane group 2 on the south edge (first 2.4 layout: 8.0% and 11.7%) | Y24b |
+| Peak effective dynamic drop, 1.25 times the virus with glitches, with decap | <= 10% of the corner's supply | **fast 13.9% (183.3 mV), missed**, at a leaf clock buffer of lane group 2 in the south-west corner; typical 11.8% (142.0 mV) at a clock buffer of the east logic at a segment's last step, where the events of release 2.4 piled cut pulses (the run's highest peak elsewhere is 9.3%, lane group 2; not a run of the mended rule); lane groups 7.4 to 9.3% and 11.0 to 13.9% | Y24b, `make ir-dynamic` |
+| Peak effective dynamic drop, sustained workload with glitches, with decap | <= 10% of the corner's supply | **fast 11.6%, missed**, in lane group 2 on the south edge; typical 9.3% at the same segment's last step as above (7.9% elsewhere) | Y24b |
 | Dynamic drop method: charge per region against the power analysis | within 2% | within 0.72% in every region, case and corner | Y24b |
-| Dynamic drop method: RC step, zero capacitance, peaks at the clock arrivals, unread inputs | each passes and fails on a bad input | all pass (RC step 0.183%, zero capacitance 0.0000 uV, peaks at the clock arrivals, 24 of 24 inputs); the run without delays fails the peak check, as it must; the layer split adds up to the drop at all 18 cell rails; the half time step moves segment 0's peak 5.9% (first 2.4 layout 1.2%) | Y24b |
+| Dynamic drop method: RC step, zero capacitance, peaks at the clock arrivals, unread inputs | each passes and fails on a bad input | all pass (RC step 0.183%, zero capacitance 0.0000 uV, peaks at the clock arrivals, 24 of 24 inputs); the run without delays fails the peak check, as it must; the layer split adds up to the drop at all 18 cell rails; the half time step moves segment 0's peak 5.9%, where a segment's last step held cut pulses (1.2% with the mended rule, run Y25 on layout L25-1) | Y24b |
 | Whole sign-off from a clean checkout | SIGNOFF PASS | SIGNOFF PASS, 30 passed, 4 not applicable; every project check passed | F16 |
 | Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 passed, 3 not applicable; record 20 of 20 (56 minutes, beside runs D24b, G24b and Y24b) | F17 |
 
@@ -188,22 +192,40 @@ check-views` on two read address bits, where the model is up to 15 ps pessimisti
 
 Open, and known:
 
-- The dynamic supply drop misses its target of 10% of the corner's supply (`make ir-dynamic`,
-  run Y24b, `runs/release24.rst`): at 1.25 times the virus current with glitches 11.8% at the
-  typical corner and 13.9% at the fast corner, and under the sustained workload 11.6% at the
-  fast corner; the typical corner's sustained workload meets it at 9.3%. The first 2.4 layout
-  read 10.3%, 14.8%, 11.7% and 8.0% (run Y24) and the 2.3 layout 9.6%, 13.5%, 11.8% and 8.0%
-  (run Y23b), all on the same grid, so the figure moves by a point or more with the placement
-  and the ECO. The typical worst is a large clock buffer of the east logic
-  (`clkbuf_6_49_0_clk` at (2785, 1079) um) and the fast worst a leaf clock buffer of lane
-  group 2 in the south-west corner (`clkbuf_leaf_10__001577_` at (38, 59) um), whose drop at
-  its peak bin splits into the rail stacks 65.7 mV, TopMetal1 47.9 mV, TopMetal2 36.0 mV and
-  Metal1 28.6 mV of 201.4 mV (`make ir-dynamic-split`). Halving the 10 ps time step moves
-  the peak of segment 0 by 5.9% (1.2% on the first 2.4 layout), so the figures may read a
-  few percent low. Release 2.3 made three grid attempts (DG1 to DG3, `runs/ir_dynamic.rst`)
-  and builds the best; the levers left are TopMetal1 slots in the corridor between the store
-  columns, wider top metals within the kit's density, and decap or smaller drivers beside the
-  large clock buffers. The miss stands in `tb/pending`.
+- The dynamic supply drop misses its target of 10% of the corner's supply at the fast corner
+  (`make ir-dynamic`, run Y24b, `runs/release24.rst`): 13.9% at 1.25 times the virus current
+  with glitches, at a leaf clock buffer of lane group 2 in the south-west corner
+  (`clkbuf_leaf_10__001577_` at (38, 59) um), and 11.6% under the sustained workload; release
+  2.3's layout read 13.5% and 11.8% (run Y23b). The strip south of the lowest ring macro, where
+  that cell sits, is the place farthest from the supply taps; this placement filled it with
+  lane group 2's registers (43% of its cell area), where release 2.3's held the csr and the
+  tracker (`runs/layout25.rst`). The miss stands in `tb/pending`.
+- Run Y24b's typical-corner figures (11.8% under the virus, 9.3% sustained, at the clock buffer
+  `clkbuf_6_49_0_clk`) lie at the last step of a segment. The events step of release 2.4 kept
+  the part of a pulse past a segment's end in its last 10 ps bin, which there held 9.8 to 11.1 mA
+  of that buffer against 1.9 mA in its own pulses. The step now leaves those parts out and checks
+  the rule on every run (commit `bf42031`). Y24b's highest peaks elsewhere are 9.3% and 7.9%;
+  `make ir-dynamic` was not run again on this layout with the mended rule, so those two are
+  readings of the old run, not figures of a new one. Release 2.3's figures were made with the
+  old rule too, and whether its worst cells lay at a segment's end was not checked.
+- The global route after repair lists four gcell edges with one wire each and no capacity, all
+  at store macro edges, and `make overflow` fails on them (in `tb/pending`). Each net runs over
+  a store macro, where Metal5 is open between the macro's straps, and reaches a pin in the row
+  beside it through the macro's edge gcell, which has no vertical capacity. The detailed router
+  routes them without violation.
+- A candidate layout mends both at their causes and is not adopted. Commit `e323e30` holds the
+  south-west strip to 30% density through global placement, closes the store macros to global
+  routes on Metal4 and Metal5 and stops the routing stage on any overflow again. Its layout,
+  L25-1, has no overflow, passes the sign-off command on a clean checkout (run F18, setup
+  +0.047 ns, hold +0.009 ns) and the whole DRC deck (run D25), and reads 9.5% typical and 13.7%
+  fast under the virus and 7.2% and 10.7% sustained (run Y25, with the mended rule). But `make
+  clocks` fails on it (`lite_clk` 0.251 ns from `clk` at the slow corner, limit 0.2 ns), `make
+  stage-timing` fails (the ECO's `shift` setup 40 ps over sign-off's, limit 30 ps), which would
+  fail `make test`, and `make glitch-power` fails its function rule (a tracker net unknown
+  7,127 ps longer with delays, limit 6,667 ps). Its fast corner stays over release 2.3's figure
+  by 1.6 mV, at two abutted repair inverters of lane group 1. Commit `bc4bd61` takes the flow
+  back to release 2.4's scripts; `e323e30` is the commit at which L25-1 runs
+  (`runs/layout25.rst`).
 - The routed stages scale the layout tool's extracted capacitance by one factor, 0.946, the
   inverse of its median excess over sign-off's extractor on the first 2.4 layout. The excess
   falls with net size (9% at 2 to 4 fF, under 1% above 64 fF), which the factor cannot follow,
@@ -218,11 +240,6 @@ Open, and known:
   input with every other input at its slowest transition. That errs on the safe side at the
   chip. `make check-views` compares the model with the timer set the same way, and fails a
   model that lies under the quiet-input figures.
-- The global route after repair lists four gcell edges with one wire each and no capacity, all
-  at store macro edges, where a pin in the row beside a macro is reached over the macro on
-  Metal5. The router's table by layer shows no overflow, a whole second global route listed
-  the same four, and the detailed router ended with no violation, but `make overflow` fails on
-  them.
 - The placement stage holds 18 registers (`u_ingress.boundary_batch`, the framing toggles)
   at fixed points by the ring column through global placement. That serves this floorplan; a
   changed floorplan or port row needs those points checked again.
@@ -249,9 +266,9 @@ Open, and known:
   G24b the SRAM models' placeholder hold checks of 1 ns flag 2,061 (virus) and 2,420
   (sustained) events, each with at least 857 ps of margin where the SDF asks for 518 to
   649 ps.
-- `make test` took 24 minutes in CI at the last landed stop (1,443 s, on the 2.3 grid
-  layout). A rehearsal of commit `f7b96fa` on a clean clone with an empty HOME (`.ci/run`,
-  the machine otherwise idle) gave 23 passed and 0 failed in 33 minutes (1,981 s), over the
+- `make test` took 35 minutes in CI at the last landed stop (2,128 s, on this layout). A
+  rehearsal of commit `f7b96fa` on a clean clone with an empty HOME (`.ci/run`, the machine
+  otherwise idle) gave 23 passed and 0 failed in 33 minutes (1,981 s), over the
   30-minute aim: the flow took 525 s and the layout sign-off step 1,317 s, most of it the
   sign-off command's routing check on the decap-filled layout.
 - Four mutants survive the sign-off command's mutant run, within its bars. One (an
@@ -327,6 +344,11 @@ The release layout (L24-5) passed sign-off and every project check on a clean ch
 and with `--release` (F17), and `make glitch-power` passes its function rule again (G24b).
 The dynamic supply drop misses its target at both corners under the virus (11.8% and 13.9%,
 run Y24b), and `tb/pending` holds the locked list's rows that still fail.
+
+After the release, commit `bf42031` mended the dynamic current's rule at a segment's ends (Status),
+and commit `e323e30` built a candidate layout, L25-1, that removes the global-route overflow and
+lowers the dynamic drop but fails `make clocks`, `make stage-timing` and the function rule of `make
+glitch-power`; commit `bc4bd61` returns the flow to the release's scripts (`runs/layout25.rst`).
 
 To rebuild it, check out `ebbec8c` with the installed tools and kit, and run `make signoff`
 (about 2 hours on 15 cores beside other work), then `make drc-full`, `make -j4 glitch-power`

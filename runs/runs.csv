@@ -119,7 +119,8 @@ L25-0,trial (not kept): a region holding the csr's 689 registers alone in the so
 L25-1,e323e30 working build (eight threads): south-west strip held to 30% in global placement (18.4% placed; no lane group cell); store macros closed on Metal4 and Metal5; route and route after repair without overflow (11.87 m); detailed route +0.154/+0.029; ECO end +0.043/+0.007; final +0.044/+0.006 (DEF md5 108112a51454),ECO stage and fill,0.044 (flow) 0.456 (shift),0.000,0.006 (flow),0,0,2006806
 T25,L25-1 working build; signoff run --only slack: setup 0.047 hold 0.009 (60 of 60),slack check,0.047 (func),0.000,0.009,0,0,2006806
 F18,e323e30 clean checkout with an empty build and HOME (rebuilt L25-1 byte for byte: DEF 108112a51454); make signoff: SIGNOFF PASS 30 passed 4 N/A; project checks: make clocks FAILS (lite_clk against clk insertion 0.251 ns at the slow corner; limit 0.2) and make stage-timing FAILS (ECO and final shift setup 40 ps over sign-off; limit 30); every other check passed (timing within 4 ps; check-views 14 of 14; scan; BIST 5387; ir-simulated; em-grid 44.8%; em-signal 47.2%; fill-frozen 20 of 20),whole sign-off and own checks,0.047 (func) 0.416 (shift),0.000,0.009,0,0,2006806
-G25,release 2.5 layout L25-1 in the working build (same DEF as F18); make -j4 glitch-power: FAIL (function rule: one tracker net _036513_ unknown 7127 ps longer than without delays at the start of the sustained window; limit 6667); with GLITCH_FLAGS=--power-after-failure on the same windows: virus 264.87 mW (18.27%) sustained 253.69 mW (17.23%); IR with glitches 0.738/0.701% and 0.571/0.545%; EM (F18's sign-off folder copied in; em-grid and em-signal run as the target runs them) grid 48.7% signal 47.2%,glitch power; IR and EM with glitches,0.047 (func) 0.416 (shift),0.000,0.009,0,0,2006806
+G25,candidate layout L25-1 in the working build (same DEF as F18); make -j4 glitch-power: FAIL (function rule: one tracker net _036513_ unknown 7127 ps longer than without delays at the start of the sustained window; limit 6667); with GLITCH_FLAGS=--power-after-failure on the same windows: virus 264.87 mW (18.27%) sustained 253.69 mW (17.23%); IR with glitches 0.738/0.701% and 0.571/0.545%; EM (F18's sign-off folder copied in; em-grid and em-signal run as the target runs them) grid 48.7% signal 47.2%,glitch power; IR and EM with glitches,0.047 (func) 0.416 (shift),0.000,0.009,0,0,2006806
 D25,candidate layout L25-1 in the working build (same DEF as F18); make drc-full: 862 rules 0 markers (4454 s),DRC with the kit's extra rules,0.047 (func) 0.416 (shift),0.000,0.009,0,0,2006806
 F19,1f3a305 in the F18 checkout (e323e30 and F18's record; a commit of that checkout only); signoff run --release: SIGNOFF PASS 31 passed; record 20 of 20 (about 47 min beside D25 and Y25),release sign-off,0.047 (func) 0.416 (shift),0.000,0.009,0,0,2006806
 Y25,candidate layout L25-1 in the working build (from scratch after make ir-simulated; events of bf42031); make ir-dynamic: FAIL at the fast corner; virus typical 9.48% fast 13.66%; sustained typical 7.24% fast 10.74%; worst at two abutted inv_4 of lane group 1 (1270; 864) um; proofs pass; charge within 0.75%; half step 1.20%; segment-ends check passes in every events run,dynamic supply drop,0.047 (func) 0.416 (shift),0.000,0.009,0,0,2006806
+CI26,fbe7d5f clean clone with an empty HOME; .ci/run (make test): 23 passed 0 failed in 31.1 min (flow 481 s; layout DEF 735dd4845ff0 as L24-5),CI rehearsal,0.065 (func) 0.948 (shift),0.000,0.034,4 edges (capacity 0 usage 1),0,1999086

@@ -29,7 +29,7 @@ fast corner, 13.9%, and under the sustained workload at the fast corner, 11.6% (
 repair (run F16). Run Y24b's typical-corner figures, 11.8% and 9.3%, lie at the last step of a
 segment, where the dynamic current of release 2.4 piled the cut ends of pulses; that rule is
 mended, and the run was not made again. A candidate layout that removes the overflow and lowers
-the dynamic drop (L25-1) fails two other checks and is not adopted (Status).
+the dynamic drop (L25-1) fails three other checks and is not adopted (Status).
 
 ## Targets and results
 
@@ -267,10 +267,9 @@ Open, and known:
   (sustained) events, each with at least 857 ps of margin where the SDF asks for 518 to
   649 ps.
 - `make test` took 35 minutes in CI at the last landed stop (2,128 s, on this layout). A
-  rehearsal of commit `f7b96fa` on a clean clone with an empty HOME (`.ci/run`, the machine
-  otherwise idle) gave 23 passed and 0 failed in 33 minutes (1,981 s), over the
-  30-minute aim: the flow took 525 s and the layout sign-off step 1,317 s, most of it the
-  sign-off command's routing check on the decap-filled layout.
+  rehearsal of commit `fbe7d5f` on a clean clone with an empty HOME (`.ci/run`, run CI26)
+  gave 23 passed and 0 failed in 31 minutes, over the 30-minute aim: the flow took 481 s,
+  and most of the rest is the sign-off command's routing check on the decap-filled layout.
 - Four mutants survive the sign-off command's mutant run, within its bars. One (an
   ingress term of `s_axis_tready`) is equivalent, one (bit 10 of `FRAMES`) needs 1,024
   frames, far beyond the bench's time, and two (the BIST compare enable and the tracker's

@@ -111,15 +111,16 @@ $(eval $(call stage_rules,route,cts))
 
 # Every stage from the clock trees on times all modes, and routing extracts its detailed routes.
 $(BUILD)/cts/inputs.sha $(BUILD)/route/inputs.sha: flow/modes.tcl
-$(BUILD)/route/inputs.sha: flow/extract.tcl
+$(BUILD)/route/inputs.sha: flow/extract.tcl scripts/spef_scale.py
 
 final: $(BUILD)/final/$(DESIGN).odb
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/fill.tcl scripts/decap_sites.py flow/extract.tcl flow/modes.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/fill.tcl scripts/decap_sites.py flow/extract.tcl flow/modes.tcl \
+  flow/spef.tcl scripts/spef_scale.py $(FLOW_COMMON) FORCE
 	$(call hash_inputs,$(LAYOUT_VERSION) $(LAYOUT_THREADS))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
-	$(call layout_stage,STAGE_INPUT=$(BUILD)/route/$(DESIGN).odb,eco)
+	$(call layout_stage,STAGE_INPUT=$(BUILD)/route/$(DESIGN).odb LAYOUT_THREADS=$(LAYOUT_THREADS),eco)
 
 # GDS
 # The final DEF is streamed with the layouts of the kit's cells and macros. The LEFs are named in full,

@@ -265,7 +265,9 @@ puts "cts: $isolated slow clock loads buffered on their own"
 
 # lite_clk balance
 # The lite_clk tree is small and arrives early. Buffers at its root bring its mean insertion delay to that of
-# clk, because the setup and hold of every crossing count from both.
+# clk, because the setup and hold of every crossing count from both. Routing adds more delay to the large clk
+# tree than to lite_clk's short one (lite_clock_lead in flow/settings.tcl), so on the estimated wires the
+# root chain aims that much past clk's mean, and stops within half a buffer's step of it.
 proc sink_mean {clock} {
   set values {}
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -277,9 +279,11 @@ proc sink_mean {clock} {
 }
 set lite_net [[$block findBTerm lite_clk] getNet]
 set core_mean [sink_mean clk]
+set lite_target [expr {$core_mean + $lite_clock_lead}]
 set lite_mean [sink_mean lite_clk]
+set lite_step 0.06
 set added 0
-while {$core_mean - $lite_mean > $lite_clock_match / 2 && $added < 24} {
+while {$lite_mean < $lite_target - $lite_step / 2 && $added < $lite_clock_buffers} {
   set pin_box [[$block findBTerm lite_clk] getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
   set y [expr {[$pin_box yMax] / double($dbu) + 10.0}]
@@ -288,9 +292,15 @@ while {$core_mean - $lite_mean > $lite_clock_match / 2 && $added < 24} {
   incr added
   detailed_placement
   estimate_parasitics -placement
+  set before $lite_mean
   set lite_mean [sink_mean lite_clk]
+  set lite_step [expr {max($lite_mean - $before, 0.01)}]
 }
-puts [format "cts: lite_clk root delayed by %d buffers, mean insertion %.3f ns against %.3f ns on clk" $added $lite_mean $core_mean]
+puts [format "cts: lite_clk root delayed by %d buffers, mean insertion %.3f ns against %.3f ns on clk (aim %.3f)" \
+  $added $lite_mean $core_mean $lite_target]
+if {$lite_mean < $lite_target - $lite_step / 2} {
+  error "cts: lite_clk falls short of its aim after $added buffers"
+}
 
 # Constraints behind the tree
 # Port budgets count from the mean clock arrival, which exists only now, and is read on the estimated wires.

@@ -10,6 +10,10 @@ set dir $::env(STAGE_DIR)
 set platform $::env(PLATFORM_DIR)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+close_store_macros
 
 # Timing on extracted wires
 # Repairs see the slow corner's capacitance and the kit's via resistance, as sign-off reads them, with the
@@ -78,12 +82,6 @@ detailed_route -output_drc $dir/drc.rpt -verbose 1
 source flow/fill.tcl
 check_placement
 
-# The repair moved clock arrivals (clock-pin slew buffers), so the port budgets are placed again on the new
-# parasitics before the summary.
-extract_parasitics -for_timing -ext_model_file $rules
-read_constraints
-timing_summary eco $dir/timing_eco.rpt
-
 # Checks
 check_antennas -report_file $dir/antenna.rpt
 drt::check_drc -output_file $dir/drc_check.rpt
@@ -91,10 +89,20 @@ drt::check_drc -output_file $dir/drc_check.rpt
 # The database is written ahead of extraction, which drops the router's patches.
 save_stage
 
-# Reports
-# Each corner with its own parasitics, as sign-off reads them
-corner_spef $platform/rcx_patterns.rules $dir {slow fast} $layout_capacitance_scale
+# Timing after the ECO
+# The repair moved clock arrivals (clock-pin slew buffers), so the port budgets are placed again on the new
+# parasitics before each summary. The ECO's own summary reads the layout tool's extraction brought net by net to
+# sign-off's extractor; the final one reads OpenROAD's extraction of the saved DEF, as sign-off and the views
+# read it.
+layout_corner_spef $platform/rcx_patterns.rules $dir {slow fast}
 read_scene_spef $dir
+read_constraints
+timing_summary eco $dir/timing_eco.rpt
+
+file mkdir $dir/rc
+exec env SPEF_DEF=$dir/$::env(DESIGN_TOP).def SPEF_DIR=$dir/rc \
+  openroad -threads $::env(LAYOUT_THREADS) -no_init -exit flow/spef.tcl > $dir/spef.log 2>@1
+read_scene_spef $dir/rc
 read_constraints
 timing_summary final $dir/timing.rpt
 report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} -digits 3 > $dir/setup_paths.rpt
@@ -112,3 +120,6 @@ foreach corner [concat {*}[lmap mode [dict keys $mode_sdc] {mode_scenes $mode}]]
   report_checks -path_delay min -scenes $corner -format slack_only -digits 3 >> $dir/summary.rpt
 }
 report_design_area >> $dir/summary.rpt
+
+# OpenROAD's extraction is read; the views write their own.
+file delete -force $dir/rc

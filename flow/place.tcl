@@ -76,6 +76,28 @@ foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 puts "place: [llength $stream_held] west stream registers held at the stream's mouth"
 
+# The south-west strip
+# The ten supply taps stand on the north edge at a sixth, a half and five sixths of the width and on the south
+# edge at a third and two thirds, so the strip south of the lowest ring macro, west of the lane array, is the
+# place in the core farthest from any tap (about 1 mm from the nearest). Left to itself the placer filled it
+# to 56% in the first release 2.4 layout, with lane group 2's delay and shadow registers (43% of its cell
+# area), which switch together on their gated clock, and the block's worst dynamic drop at the fast corner lay
+# there; release 2.3's placement had the quiet csr and tracker there at the same density. The strip is held to
+# the density below through global placement, whatever lands in it, and the blockage is removed afterwards
+# with the channel blockages.
+set strip_top [[$block getCoreArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+    set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
+  }
+}
+set core [$block getCoreArea]
+create_blockage -region [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {$ring_east / double($dbu)}] [expr {$strip_top / double($dbu)}]] -max_density $corner_strip_density
+puts [format "place: south-west strip (x %.1f to %.1f, y %.1f to %.1f um) held to %d%% density" \
+  [expr {[$core xMin] / double($dbu)}] [expr {$ring_east / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {$strip_top / double($dbu)}] $corner_strip_density]
+
 # Global placement
 # The capacity cuts are set first, so that the placer's own routing estimate sees the tracks that the router
 # will have, and spreads cells where the estimate overflows. Timing-driven placement also takes out the

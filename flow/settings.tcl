@@ -21,6 +21,10 @@ set store_channel 146.0
 # Most cell density in a channel during global placement, in percent.
 set ring_channel_density 50
 set store_channel_density 20
+# Most cell density, in percent, in the strip south of the lowest ring macro during global placement (the
+# place farthest from the supply taps): about half of what the open die takes, so that even the lane groups'
+# registers there draw half the current that they drew at the first release 2.4 placement.
+set corner_strip_density 30
 # Space between the two store macros of one row. It holds no cells and serves as a vertical corridor from the
 # middle of each store channel to the logic between the banks. At 40 and 80 um it overflowed, and at 110 um
 # by a track at 32 lanes.
@@ -31,6 +35,13 @@ set corridor_mouth 60.0
 # strap through a via stack, whose pads take horizontal tracks just where the channel's wires turn into the
 # corridor.
 set corridor_row_margin 40.0
+
+# Strong drivers
+# Two abutted sg13g2_inv_4 of one repair chain drew the worst dynamic drop of layout L25-1 at the fast corner
+# from one stretch of Metal1 rail. Cells of these masters keep this many free sites on their right in every
+# legalisation, so that no two of them share a rail stretch side by side, and the decap fill can take the gap.
+set strong_drivers {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_8 sg13g2_buf_16}
+set strong_driver_padding 4
 
 # Routing layers
 set signal_layers Metal2-Metal5
@@ -81,8 +92,13 @@ set clock_buffer sg13g2_buf_8
 # 0.17 ns of it at 32 lanes.
 set macro_clock_lead 0.85
 set macro_clock_lead_min 0.6
-# lite_clk follows the insertion delay of clk within this much.
-set lite_clock_match 0.2
+# lite_clk follows the insertion delay of clk within 0.2 ns on the routed layout (make clocks). Routing made
+# clk's mean insertion 0.15 to 0.19 ns longer than lite_clk's over what the tree's estimates gave (layouts
+# L24-5 and L25-1: 0.019 ns grew to 0.167, and 0.064 to 0.251, at the slow corner), so on the estimates
+# lite_clk's root chain aims this far past clk's mean, to land near the middle of the band once routed.
+set lite_clock_lead 0.08
+# Most buffers in lite_clk's root chain.
+set lite_clock_buffers 40
 
 # Hold repair
 # With the macros clocked early, their inputs no longer need the 0.1 ns margin that the kit's SRAMs ask for
@@ -90,10 +106,10 @@ set lite_clock_match 0.2
 set hold_margin 0.05
 
 # Setup margin of the routed repair
-# With sign-off's parasitics the flow's timing tables read within 10 ps of sign-off's on every path near zero,
-# so the margin only covers that and the fill that follows the repair. The repair's own extraction also reads
-# about 1% of path delay slower than sign-off's extractor, which adds to it.
-set routed_setup_margin 0.05
+# The repair times on the layout tool's own extraction of selected nets (the others read quickly), which on
+# layout L26-1 gave a path of large nets with slow edges 0.058 ns of slack where sign-off's extractor gives
+# 0.004 ns, so the repair left it; it now aims 0.1 ns above zero, to end with margin by sign-off's extractor.
+set routed_setup_margin 0.10
 
 # Global routing capacity cuts
 # The routed die uses about a fifth of its tracks, and the detailed router has routed every die so far without

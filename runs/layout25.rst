@@ -174,13 +174,12 @@ Run G25 is ``make -j4 glitch-power`` in the working build of L25-1. It fails its
     fail: sustained first: 1 nets stay unknown over a clock period longer than without delays
 
 Every register and SRAM read toggles as without delays in all four windows. The net is
-``_036513_``, an XOR of the tracker's CORDIC (``u_fringe_tracker.cordic_y``), unknown for the first
-12.2 us of the sustained window in both runs (the tracker's datapath holds no reset), and 7,127 ps
-longer with delays against the rule's one period (6,667 ps); the next nets of that cone clear 6.5 ns
-later. Its latest arrival in the typical timing is 4.01 ns after the clock port's edge, so the extra
-time is not its own path delay. Release 2.3's layout failed the rule the same way (two XNOR outputs
-of the same datapath, 6,770 and 6,669 ps, run G23b) and release 2.4's passed it (6,350 ps); why the
-cone clears about a period later with delays was not traced. The rule is kept, so the run fails.
+``_036513_``, an XOR of the tracker's CORDIC (``u_fringe_tracker.cordic_y``), unknown for 12.2 us of
+the sustained window in both runs, in many stretches (the tracker's datapath holds no reset), and 7,127
+ps longer in sum with delays against the rule's one period (6,667 ps). Release 2.3's layout failed the
+rule the same way (two XNOR outputs of the same datapath, 6,770 and 6,669 ps, run G23b) and release
+2.4's passed it (6,350 ps). The sum is made of many small differences, not of a stretch that ends a
+period late (probe P26, ``runs/layout26.rst``). The rule is kept, so the run fails.
 The figures below come from the same windows with ``GLITCH_FLAGS=--power-after-failure``, which
 reports after a failed check and still fails; the two electromigration steps ran as the target runs
 them, with F18's sign-off folder copied in:
@@ -251,7 +250,6 @@ Left open for the next layout:
   larger tree, or the ECO should balance the two on extracted wires after its clock-slew buffers.
 * The extraction scale: one factor (0.946) left the ECO's ``shift`` figure 40 ps optimistic on L25-1
   (24 ps on L24-5); the factor needs measuring again, or a scale that follows net size.
-* The function rule of ``make glitch-power``: the tracker's datapath cone, unknown at the start of the
-  sustained window, clears about a period later with delays than without; the cause is not traced.
+* The function rule of ``make glitch-power`` on the tracker's datapath (traced in ``runs/layout26.rst``).
 * The fast corner's worst on L25-1 is two abutted ``sg13g2_inv_4`` of one repair inverter chain, whose
   own current takes 87 mV of Metal1; the rest of the block reads at most 163.6 mV (12.4%).

@@ -124,3 +124,14 @@ D25,candidate layout L25-1 in the working build (same DEF as F18); make drc-full
 F19,1f3a305 in the F18 checkout (e323e30 and F18's record; a commit of that checkout only); signoff run --release: SIGNOFF PASS 31 passed; record 20 of 20 (about 47 min beside D25 and Y25),release sign-off,0.047 (func) 0.416 (shift),0.000,0.009,0,0,2006806
 Y25,candidate layout L25-1 in the working build (from scratch after make ir-simulated; events of bf42031); make ir-dynamic: FAIL at the fast corner; virus typical 9.48% fast 13.66%; sustained typical 7.24% fast 10.74%; worst at two abutted inv_4 of lane group 1 (1270; 864) um; proofs pass; charge within 0.75%; half step 1.20%; segment-ends check passes in every events run,dynamic supply drop,0.047 (func) 0.416 (shift),0.000,0.009,0,0,2006806
 CI26,fbe7d5f clean clone with an empty HOME; .ci/run (make test): 23 passed 0 failed in 31.1 min (flow 481 s; layout DEF 735dd4845ff0 as L24-5),CI rehearsal,0.065 (func) 0.948 (shift),0.000,0.034,4 edges (capacity 0 usage 1),0,1999086
+L26-0,e2307da's flow with the ECO's repair scale at 0.946 and setup margin 0.05 (working build; eight threads): lite_clk 22 buffers (3.444 against 3.345 ns on the estimates); route +0.255/+0.040 no overflow after repair; ECO repair view +0.178 then hold repair (813 buffers); ECO summary +0.020; final (OpenROAD's extraction) +0.004/+0.045,ECO,0.004,0.000,0.045,0,0,not recorded
+T26-0,L26-0 working build; signoff run --only slack: setup 0.0046 hold 0.0451 (60 of 60); worst path vis_store macro 5 code_capture to bist_fail (the repair's view at 0.946 read it +0.146),slack check,0.0046 (func),0.000,0.0451,0,0,not recorded
+L26-1,as L26-0 with the ECO's repair scale at 0.98 (working build): repair view +0.058 before and after (left alone at margin 0.05); hold repair 1004 buffers; ECO summary +0.020; final +0.004/+0.045,ECO,0.004,0.000,0.045,0,0,not recorded
+L26-2,e2307da working build (eight threads; scale 0.98; margin 0.10): strip held to 30%; no strong drivers closer than 4 sites (76 in L25-1); global route 11.88 m and none after repair; detailed route +0.255/+0.040 0 violations; ECO repair view +0.167; ECO summary +0.170/+0.043; final +0.158/+0.045; DEF 11dd4b8c6691; make clocks lite_clk 0.064/0.075/0.055 ns; make overflow PASS,ECO,0.158,0.000,0.045,0,0,2019621
+F20,e2307da clean checkout with an empty build and HOME (rebuilt L26-2 byte for byte: DEF 11dd4b8c6691); make signoff: SIGNOFF PASS 30 passed 4 N/A; every project check passed (clocks 0.064 ns; timing within 2 ps; stage-timing within 13 ps; check-views 14 of 14; em-signal 45.5%; em-grid 33.0%); 218.3 mW; IR 0.50%/0.46%,make signoff,0.157 (func) 0.553 (shift),0.000,0.045,0,0,2019621
+D26,layout L26-2 in the working build (same DEF as F20); make drc-full: 862 rules 0 markers (3472 s),DRC with the kit's extra rules,0.157 (func) 0.553 (shift),0.000,0.045,0,0,2019621
+G26,layout L26-2 in the working build (same DEF as F20; SIGNOFF_REPORT of F20); make -j4 glitch-power: FAIL on the settling rule (correction's glitch share 24.76% and 25.79% in the two virus windows; 1.03 points apart; limit 1); function rule passes (most 6287 ps; limit 6667); with --power-after-failure --reuse-sessions: virus 265.80 mW (17.61%); sustained 254.49 mW (16.51%); IR 0.740/0.694% and 0.573/0.536%; EM grid 39.1% signal 45.5%,glitch power,0.157 (func),0.000,0.045,0,0,2019621
+P26,probe on L25-1's netlist (t31 build): the sustained window run timed and without delays with a monitor of tracker net _036513_ and its XOR inputs; the 7127 ps of G25 are 16 unknown stretches each starting and ending 3.2 to 3.7 ns later with delays (lengths -117 to +488 ps) and three extra stretches of 336 to 609 ps; no stretch ends a period late,probe,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable
+P27,probe on a clone of e2307da: tb/pending with a glitch-power row beside the locked rows; signoff run --only lock: FAIL (1 pending rows are not on the locked list: glitch-power),probe,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable
+F21,b098adb in the F20 checkout (e2307da and F20's record; a commit of that checkout only); signoff run --release: SIGNOFF PASS 31 passed; record 20 of 20 (41 min beside D26 and Y26),release sign-off,0.157 (func) 0.553 (shift),0.000,0.045,0,0,2019621
+Y26,layout L26-2 in the working build (from scratch after make ir-simulated; events of bf42031); make ir-dynamic: FAIL at the fast corner; virus typical 9.21% (110.5 mV) fast 13.71% (180.9 mV); sustained typical 7.64% fast 11.81% (155.9 mV); fast worst _192267_ (east logic; 2.9 um from buf_16 rebuffer37100) and _131454_ (inv_4 of lane group 3; another inv_4 on the shared rail); proofs pass; charge within 0.73%; half step 0.37%; power model PASS (make check-views after it),dynamic drop,0.157 (func),0.000,0.045,0,0,2019621

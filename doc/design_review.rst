@@ -271,14 +271,14 @@ Bench runs are named by their plusargs, flow runs by their record in ``runs/``.
      - More decap near the lane array has no room: its free sites hold about 1.3 nF, which carries a few tens of picocoulombs against about 1.2 nC a cycle drawn by the four groups.
      - minor
      - Decap is sized by what the free sites hold (4.28 nF in the block, 1.33 nF in the lane groups) and reported as a charge budget per region for the chip; the grid is the lever for a miss, and density changes come last.
-     - ``make decap-report`` and the charge budget in the integration notes; ``make ir-dynamic-split`` for the cause; the dynamic drop before and after each grid change (runs Y23, DG1 to DG3, Y23b, Y24, Y24b, Y25).
-     - open: on 2.2's grid 17.5% typical and 24.9% fast at 1.25 times the virus (Y23); three grid attempts (slots across the core and a narrow east pair, eight-cut stacks west of the store, eight-cut stacks everywhere); the release 2.3 layout read 9.6% typical (met) and 13.5% fast (missed) (Y23b); the release 2.4 layout on the same grid reads 11.8% and 13.9%, both missed, worst at two clock buffers, one in the east logic and one in lane group 2's south-west corner (Y24b; the first 2.4 layout read 10.3% and 14.8%, Y24); the typical one lies at a segment's last step, where the events of release 2.4 piled cut pulses (9.3% elsewhere in the same run); a candidate layout with the south-west strip held to 30% density reads 9.5% and 13.7% (L25-1, Y25), not adopted (``runs/layout25.rst``)
+     - ``make decap-report`` and the charge budget in the integration notes; ``make ir-dynamic-split`` for the cause; the dynamic drop before and after each grid change (runs Y23, DG1 to DG3, Y23b, Y24, Y24b, Y25, Y26).
+     - open: on 2.2's grid 17.5% typical and 24.9% fast at 1.25 times the virus (Y23); three grid attempts (slots across the core and a narrow east pair, eight-cut stacks west of the store, eight-cut stacks everywhere); the release 2.3 layout read 9.6% typical (met) and 13.5% fast (missed) (Y23b); the release 2.4 layout on the same grid reads 11.8% and 13.9%, both missed, worst at two clock buffers, one in the east logic and one in lane group 2's south-west corner (Y24b; the first 2.4 layout read 10.3% and 14.8%, Y24); the typical one lies at a segment's last step, where the events of release 2.4 piled cut pulses (9.3% elsewhere in the same run); a candidate layout with the south-west strip held to 30% density reads 9.5% and 13.7% (L25-1, Y25), not adopted (``runs/layout25.rst``); the release 2.5 layout (the strip held to 30%, strong drivers spaced within a row) reads 9.2% typical (met) and 13.7% fast (missed), and 7.6% and 11.8% sustained, worst at a weak cell beside a ``buf_16`` repair buffer and at two ``inv_4`` on one shared rail (Y26, ``runs/layout26.rst``)
    * - DR-24
      - Typical-corner timing understates the peak: fast cells switch in about 0.65 times the time with about 1.1 times the charge.
      - major
      - The fast corner is run with the fast SDF on the same cycles, and the worse corner is held to the target.
      - Runs Y23 and Y23b at both corners: the fast peak drop is 1.5 to 1.6 times the typical one.
-     - open with DR-23: the fast corner sets the figure (release 2.4: 13.9%, sustained 11.6%)
+     - open with DR-23: the fast corner sets the figure (release 2.5: 13.7%, sustained 11.8%)
    * - DR-25
      - A burst of one-beat sets gives a framing error every ``clk`` cycle, but one toggle carries at most one a ``lite_clk`` cycle. Behind a backlog that stopped at 15, bursts over 30 sets lost every second error: 40 one-beat sets counted 35.
      - major

@@ -341,35 +341,38 @@ Power with glitches
 Sign-off's power and the rows above count no glitches, because their activity
 comes from simulations without cell delays. ``make glitch-power`` runs the
 routed netlist with the layout's delays at the typical corner over the same
-5,700-cycle windows as a run without them (run G24b on the release 2.4 layout,
-``runs/release24.rst``). Every register and SRAM read toggles as without
-delays, and no net stays unknown a clock period longer. The chip should budget
-the block's supply from the figures with glitches:
+5,700-cycle windows as a run without them (run G26 on the release 2.5 layout,
+``runs/layout26.rst``). Every register and SRAM read toggles as without
+delays, and no net stays unknown a clock period longer. The check's settling
+rule fails on the correction, whose glitch share moves 1.03 points between two
+windows (limit 1), so the figures carry that much uncertainty for that unit
+(2.3 mW of glitches). The chip should budget the block's supply from the
+figures with glitches:
 
 =============  ===========  ===========  =============  =============
 Group (mW)     Virus        Virus, with  Sustained      Sustained,
                (no delays)  glitches     (no delays)    with glitches
 =============  ===========  ===========  =============  =============
-Sequential     94.9         108.3        92.2           103.9
-Combinational  54.2         89.3         51.6           83.4
-Clock          30.6         30.6         30.6           30.6
+Sequential     94.9         107.8        92.3           103.6
+Combinational  54.7         88.6         52.2           82.8
+Clock          31.2         31.2         31.2           31.2
 Macros         38.2         38.2         36.8           36.9
-Total          217.8        266.3        211.2          254.7
+Total          219.0        265.8        212.5          254.5
 =============  ===========  ===========  =============  =============
 
-Glitches make up 18.2% of the virus power and 17.1% of the sustained
-workload's, almost all of it (92.2% and 96.7%) in the four lane groups, whose
+Glitches make up 17.6% of the virus power and 16.5% of the sustained
+workload's, almost all of it (92.6% and 96.9%) in the four lane groups, whose
 multipliers' partial-product trees glitch. The virus stays the heavier load, by
-11.6 mW. These are typical-corner figures, and each glitch is charged as a full
+11.3 mW. These are typical-corner figures, and each glitch is charged as a full
 transition, so they err high.
 
-With glitches the drop reads 0.786% (``VDD``) and 0.713% (``VSS``) at 1.25
-times the virus power (332.9 mW), and 0.607% and 0.554% under the sustained
-workload (254.7 mW), against the 2% limit (run G24b).
+With glitches the drop reads 0.740% (``VDD``) and 0.694% (``VSS``) at 1.25
+times the virus power (332.3 mW), and 0.573% and 0.536% under the sustained
+workload (254.5 mW), against the 2% limit (run G26).
 
 The project's older IR script (``make ir-sustained``) lets the timer propagate
-the RTL registers' toggle rates through the logic instead. It reads 460 mW for
-the sustained workload and 1.39% of drop on ``VSS`` (run F16), because the propagation
+the RTL registers' toggle rates through the logic instead. It reads 468 mW for
+the sustained workload and 1.50% of drop on ``VSS`` (run F20), because the propagation
 adds the toggles of every input of the lane multipliers' gates as if they
 never switched together (the run record "Virus power: sign-off against the IR
 script" measures it). Those figures are kept as an upper bound, not as the
@@ -382,17 +385,18 @@ The block's supply current is far from steady. At 1.25 times the virus power
 with glitches it peaks at about 1.6 A (typical corner, run Y23) and 2.5 A (fast
 corner) within half a nanosecond of each clock edge, against a mean of about
 0.35 A and 0.4 A, because the flip-flops, the macros and the lane multipliers
-all draw their charge there. ``make ir-dynamic`` (run Y24b,
-``runs/release24.rst``) solves both rails of the block grid with ideal taps
-and the block's own capacitance. Its peak effective drop is 11.8% of the
-supply at the typical corner, at a clock buffer of the east logic, and 13.9%
-at the fast corner, at a leaf clock buffer of lane group 2 in the south-west
-corner, and 7.4 to 13.9% in the lane groups, against the specification's 10%,
-which both corners miss. The chip's grid, package and
+all draw their charge there. ``make ir-dynamic`` (run Y26,
+``runs/layout26.rst``) solves both rails of the block grid with ideal taps
+and the block's own capacitance. At 1.25 times the virus its peak effective
+drop is 9.2% of the supply at the typical corner and 13.7% at the fast corner,
+both in the east logic beside a ``buf_16`` repair buffer, and 8.4 to 8.9% and
+13.0 to 13.6% in the lane groups; under the sustained workload 7.6% and 11.8%.
+The specification's 10% holds at the typical corner and is missed at the fast
+one. The chip's grid, package and
 inductance come on top.
 
-Capacitance between the rails, as the block holds it, is 4.24 nF of decap cells
-(4.41 nF at the fast corner) and at least 0.64 nF of quiescent logic
+Capacitance between the rails, as the block holds it, is 4.23 nF of decap cells
+(4.40 nF at the fast corner) and at least 0.63 nF of quiescent logic
 (``make decap-report``, specification section Decoupling capacitance). The
 heaviest kept virus cycle draws, at 1.25 times its current:
 
@@ -400,17 +404,17 @@ heaviest kept virus cycle draws, at 1.25 times its current:
 Region                Cycle (pC)    Above the     Decap (nF)   Logic (nF)   Held at 10%
                                     mean (pC)                               (pC)
 ====================  ============  ============  ===========  ===========  ============
-Ring column           524 / 603     253 / 398     0.514        0.056        68
-Lane group 0          314 / 352     191 / 255     0.387        0.084        57
-Lane group 1          313 / 348     192 / 254     0.300        0.085        46
-Lane group 2          298 / 331     180 / 240     0.294        0.082        45
-Lane group 3          307 / 339     183 / 243     0.321        0.083        49
-Store banks           296 / 390     164 / 263     1.362        0.039        168
-East logic            289 / 322     158 / 217     0.597        0.094        83
-Tracker and control   200 / 222     116 / 153     0.470        0.114        70
+Ring column           522 / 604     245 / 389     0.476        0.054        64
+Lane group 0          286 / 322     175 / 235     0.260        0.083        41
+Lane group 1          301 / 334     181 / 241     0.275        0.081        43
+Lane group 2          294 / 325     176 / 231     0.323        0.080        48
+Lane group 3          297 / 331     176 / 235     0.280        0.080        43
+Store banks           303 / 399     159 / 259     1.396        0.040        172
+East logic            292 / 326     150 / 213     0.580        0.092        81
+Tracker and control   205 / 230     119 / 157     0.640        0.116        91
 ====================  ============  ============  ===========  ===========  ============
 
-The first two columns give the typical and the fast corner (run Y24b). "Held at 10%" is
+The first two columns give the typical and the fast corner (run Y26). "Held at 10%" is
 the charge that the region's own capacitance gives up within a drop of 10% of
 the typical supply. The lane groups hold about a quarter of the charge that
 they draw above the cycle's mean, and the rest must come through the grid from
@@ -445,43 +449,43 @@ rate in the virus window (``runs/em.rst``, runs E22-1 and E22-2).
 ==========================  ============  ==============================
 Layer                       Worst ratio   Where
 ==========================  ============  ==============================
-Metal1                      45.1%         rail under the north-west ``VDD`` feeder
-Metal4                      13.4%         a store macro's pin, north side
-Metal5                      26.9%         south store macro's strap, under the south ``VSS`` tap
-TopMetal1                   12.7%         feeder under the north-west ``VSS`` tap
-TopMetal2                   5.0%          strap beside the south-west ``VDD`` tap
-Via1 to Via4                8.5%          rail stack (eight cuts), north-west ``VDD`` tap
+Metal1                      33.0%         ``VDD`` rail at (1508, 148) um, by the south edge
+Metal4                      13.5%         ``VSS`` at (1653, 2038) um, by the north edge
+Metal5                      27.0%         south store macro's strap, under the south ``VSS`` tap
+TopMetal1                   12.9%         feeder under the north-west ``VSS`` tap
+TopMetal2                   4.6%          strap beside the south-west ``VDD`` tap
+Via1 to Via4                7.8%          rail stacks by the north-west ``VDD`` tap
 TopVia1                     11.3%         south store macro's strap, two cuts
-TopVia2                     5.1%          north-west ``VSS`` tap, four cuts
-Signal and clock nets       51.4%         a macro clock trunk, single Via1
+TopVia2                     5.2%          north-west ``VSS`` tap, two cuts
+Signal and clock nets       45.5%         a ring macro clock trunk
 ==========================  ============  ==============================
 
-These are the release 2.4 layout's figures (run F16). The grid ratios are at
-1.25 times the virus power, 271.3 mW. The Metal5 and TopVia1 peaks lie over the
+These are the release 2.5 layout's figures (run F20). The grid ratios are at
+1.25 times the virus power, 272.8 mW. The Metal5 and TopVia1 peaks lie over the
 southernmost store macro, right under the south ``VSS`` tap at x = 2176.8 um,
 where that tap's current comes down through the macro's straps. Each tap's
 current at that load is below, with the sustained workload's beside it. The
 chip's TopMetal2 feed must carry each tap's current to its own limits; the
-largest, 57.2 mA, is 15% of what the tap itself carries at 16 mA/um.
+largest, 58.0 mA, is 15% of what the tap itself carries at 16 mA/um.
 
 =================  ==========  ==========  ==========  ==========
 Tap                VDD x1.25   VDD sust.   VSS x1.25   VSS sust.
 =================  ==========  ==========  ==========  ==========
-North, x = W/6     48.0 mA     37.4 mA     57.2 mA     44.6 mA
-North, x = W/2     41.4 mA     32.2 mA     46.9 mA     36.4 mA
-North, x = 5W/6    34.2 mA     26.4 mA     38.2 mA     29.5 mA
-South, x = W/3     54.6 mA     42.7 mA     44.5 mA     34.8 mA
-South, x = 2W/3    47.8 mA     37.2 mA     39.3 mA     30.6 mA
-Sum                226.0 mA    175.9 mA    226.0 mA    175.9 mA
+North, x = W/6     48.7 mA     38.1 mA     58.0 mA     45.3 mA
+North, x = W/2     42.2 mA     32.8 mA     47.5 mA     36.9 mA
+North, x = 5W/6    34.8 mA     26.8 mA     38.7 mA     29.9 mA
+South, x = W/3     53.3 mA     41.7 mA     43.5 mA     34.0 mA
+South, x = 2W/3    48.3 mA     37.6 mA     39.6 mA     30.8 mA
+Sum                227.3 mA    176.9 mA    227.3 mA    176.9 mA
 =================  ==========  ==========  ==========  ==========
 
 The taps do not share evenly: the west taps, nearest the ring column and the
-lane array, carry up to 1.6 times the east ones. With glitches (run G24b)
-every ratio stays under 60% of its limit: the grid's worst is 57.8% (the same
-Metal1 rail) at 1.25 times the virus power with glitches, where the taps carry
-41.8 to 67.0 mA on ``VDD`` and 46.7 to 70.8 mA on ``VSS`` (277.4 mA a rail),
-and the signal nets' worst is unchanged at 51.4%, since clock nets do not
-glitch. A chip feed sized for 75 mA a tap covers the block with glitches at
+lane array, carry up to 1.5 times the east ones. With glitches (run G26)
+every ratio stays under 40% of its limit: the grid's worst is 39.1% (a Metal1
+rail by the north-west ``VDD`` tap) at 1.25 times the virus power with
+glitches, where the taps carry 42.3 to 64.4 mA on ``VDD`` and 47.0 to 71.1 mA
+on ``VSS`` (276.9 mA a rail), and the signal nets' worst is unchanged at 45.5%,
+since clock nets do not glitch. A chip feed sized for 75 mA a tap covers the block with glitches at
 1.25 times the virus power.
 
 Views
@@ -549,15 +553,15 @@ the end of its transition axis (about 2.5 ns), so the timer's setup figures are
 taken the same way, and again with quiet inputs. The check allows 3% of a
 figure, or 10 ps where that is more, and fails a model that lies under the
 quiet-input figures by more than that. On this layout all 494 figures of each
-corner agree within it (run F16). The largest difference is 9.6 ps at the slow
-corner, on the clock-to-output arc of ``scan_out[8]``, and 7.5 and 3.3 ps at the
+corner agree within it (run F20). The largest difference is 10.4 ps at the slow
+corner, on the clock-to-output arc of ``scan_out[7]``, and 5.0 and 3.5 ps at the
 typical and fast corners.
 
 Against the block with quiet inputs, the models' setup on the AXI4-Lite read
-address is up to 15.2 ps (slow), 12.8 ps (typical) and 8.3 ps (fast) high.
-The address bits meet in the register decode, and the timer's slew merge takes
-the slow edges that the writer gives the other bits. This errs on the safe side
-at the chip, and every other setup figure agrees within 3 ps.
+address is up to 12.5 ps (slow), 9.1 ps (typical) and 8.0 ps (fast) high
+(run F20). The address bits meet in the register decode, and the timer's slew
+merge takes the slow edges that the writer gives the other bits. This errs on
+the safe side at the chip.
 
 Known limits
 ------------

@@ -283,15 +283,34 @@ toggles (Clocks, resets and modes), the tracker takes ``LOOP_GAIN`` once at the
 drain start (Fringe tracker), and ``*_BIST_EN`` falls one edge after the rest of
 the BIST bus (Memory BIST). Each repair has a bench of its own. The block is laid
 out anew by the same flow, with the west stream's batch counter and framing
-toggles held at the stream's mouth in global placement (Floorplan, Pins). The
-routed stages scale the layout tool's extracted capacitance by 0.946, so that
-their slack follows sign-off's extractor within 30 ps.
+toggles held at the stream's mouth in global placement (Floorplan, Pins).
 
 As built: the release 2.4 layout is signed off by the sign-off command (runs F16
 and F17). Setup is +0.065 ns and hold +0.034 ns. At 1.25 times the virus the
-peak effective drop is 11.8% at the typical corner and 13.9% at the fast corner,
-and under the sustained workload 9.3% and 11.6% (run Y24b), so only the typical
-corner's sustained workload meets the target.
+peak effective drop is 13.9% at the fast corner, and under the sustained
+workload 11.6% (run Y24b), and its global route after repair lists four wires
+across store macro edges.
+
+Release 2.5
+-----------
+
+Release 2.5 keeps release 2.4's RTL, testbench, grid, outline, macros, pins and
+limits and lays the block out again. Global placement holds the strip south of
+the lowest ring macro to 30% density (Floorplan), the store macros are closed to
+global routes on Metal4 and Metal5 (Routing and grid), strong drivers keep free
+sites beside them (Floorplan), and ``lite_clk`` is built past ``clk`` by the
+routed growth of the larger tree (Clocking). The routed stages' timing
+summaries bring the layout tool's extracted capacitance to sign-off's extractor
+net by net, by the net's size (up to 24% less on the smallest nets, under 1% on
+the largest), and the final summary reads OpenROAD's extraction as sign-off
+does, so that their slack follows sign-off's within 30 ps.
+
+As built: the release 2.5 layout is signed off by the sign-off command (runs F20
+and F21). Setup is +0.157 ns and hold +0.045 ns, and the global route has no
+overflow. At 1.25 times the virus the
+peak effective drop is 9.2% at the typical corner and 13.7% at the fast corner,
+and under the sustained workload 7.6% and 11.8% (run Y26), so the typical
+corner meets the target and the fast corner does not.
 
 Ring depth and back-pressure
 ----------------------------
@@ -1288,6 +1307,17 @@ channel loses height.
 
 Halos of at least 20 um keep cells off macro edges outside the channels.
 
+The strip south of the lowest ring macro, where the csr sits, is the place in
+the core farthest from the supply taps (Routing and grid). Global placement holds it
+to 30% cell density, so that whatever logic lands there draws little current;
+left free, the placer once filled it to 56% with a lane group's registers.
+
+Strong drivers (``sg13g2_inv_4``, ``inv_8``, ``inv_16``, ``buf_8`` and
+``buf_16``, clock buffers among them) keep four free sites on their right in
+every legalisation, so that no two of them draw their peak current from one
+stretch of Metal1 rail side by side, and the decap fill can take the gap. Two
+abutted ``inv_4`` of one repair chain once held the block's worst dynamic drop.
+
 Lane groups
 -----------
 
@@ -1413,9 +1443,11 @@ Routing and grid
 ----------------
 
 Signals route on Metal1 to Metal5. The macros block Metal1 to Metal3 and most
-of Metal4, so a signal crosses a macro on Metal5, which runs horizontally, and
-in the router's hands also on Metal4 between the macros' Metal4 supply pins.
-No path relies on crossing a macro north to south.
+of Metal4, so a signal crosses a ring macro on Metal5, which runs horizontally.
+The store macros are closed to global routes on Metal4 and Metal5: a route over
+one could reach a pin in the row beside it only through the macro's edge gcell,
+which has no vertical capacity in the router's grid (four such wires in the
+first release 2.4 layout). No path relies on crossing a macro north to south.
 
 The grid uses Metal1 rails, Metal5 straps over the macros, TopMetal1 straps
 running north to south and TopMetal2 straps running east to west. The Metal5
@@ -1463,9 +1495,11 @@ per buffer to meet the kit's fanout limit.
 The ``lite_clk`` tree serves only ``csr``, and built alone it would arrive
 about 1.5 ns before ``clk``. That costs hold buffers on every configuration
 bit read by the core and setup on the status paths. We therefore build it to
-the insertion delay of the ``clk`` tree, within 0.2 ns at every corner, and
-the inter-clock setup and hold reports after the tree, with both clocks'
-latencies, confirm it. The AXI4-Lite, strobe and ``irq`` ports are timed
+the insertion delay of the ``clk`` tree, within 0.2 ns at every corner on the
+routed layout, and the inter-clock setup and hold reports after the tree, with
+both clocks' latencies, confirm it. Routing lengthens the large ``clk`` tree
+by 0.15 to 0.19 ns more than the short ``lite_clk`` tree, so on the tree's
+estimated wires ``lite_clk`` is built 0.08 ns past ``clk``'s mean. The AXI4-Lite, strobe and ``irq`` ports are timed
 against ``lite_clk`` itself at the boundary, not against ``clk``.
 
 In scan shift both clock ports carry the 25 MHz test clock, and the clock gates
@@ -1611,24 +1645,24 @@ the XOR and XNOR gates of the lane multipliers and the commonest small gates.
 All other cells and the macros count as none, so the block's capacitance is a
 lower bound, and so is every figure below that rests on it.
 
-The release 2.4 layout holds 106,693 ``sg13g2_decap_8`` and 25,604
-``sg13g2_decap_4`` cells, 1.541 mm2 of free sites (run Y24b, ``make
-decap-report``; release 2.3's layout held 108,112 and 24,994, 4.283 nF). Each
+The release 2.5 layout holds 106,452 ``sg13g2_decap_8`` and 25,328
+``sg13g2_decap_4`` cells, 1.536 mm2 of free sites (run Y26, ``make
+decap-report``; release 2.4's layout held 106,693 and 25,604, 4.243 nF). Each
 cell takes the region of the nearest cells
 that belong to a unit, as in the dynamic drop below.
 
 =====================  =========  =========  ========  =========  =========
 Region                 decap_8    decap_4    mm2       nF typ     nF fast
 =====================  =========  =========  ========  =========  =========
-Ring column            13,090     2,746      0.186     0.514      0.534
-Lane group 0           9,382      3,021      0.141     0.387      0.402
-Lane group 1           6,880      3,120      0.110     0.300      0.312
-Lane group 2           6,827      2,892      0.108     0.294      0.306
-Lane group 3           7,417      3,227      0.118     0.321      0.334
-Store banks            37,055     2,612      0.490     1.361      1.415
-East logic             14,728     4,131      0.217     0.597      0.620
-Tracker and control    11,287     3,859      0.171     0.470      0.488
-Block                  106,666    25,608     1.541     4.243      4.410
+Ring column            12,119     2,571      0.173     0.476      0.495
+Lane group 0           5,802      3,022      0.096     0.260      0.270
+Lane group 1           6,279      2,910      0.101     0.275      0.286
+Lane group 2           7,621      2,950      0.118     0.323      0.336
+Lane group 3           6,394      2,981      0.103     0.280      0.291
+Store banks            37,900     2,870      0.502     1.396      1.451
+East logic             14,300     4,080      0.211     0.580      0.603
+Tracker and control    16,037     3,944      0.232     0.640      0.665
+Block                  106,452    25,328     1.536     4.230      4.397
 =====================  =========  =========  ========  =========  =========
 
 The store banks hold a third of it, in the rows beside the macros that the
@@ -1747,28 +1781,24 @@ ends and the four-cut rail stacks, and three grid attempts followed
 (``runs/ir_dynamic.rst``): TopMetal1 slots across the core and a narrow east
 edge pair with ``VDD`` outside (DG1), with eight-cut stacks west of the store
 (DG2), and with eight-cut stacks everywhere (DG3). Release 2.3 builds DG3
-(section Routing and grid), and release 2.4 keeps that grid with a placement
-of its own. With decap (run Y24b; release 2.3's layout in brackets, run Y23b):
+(section Routing and grid), and releases 2.4 and 2.5 keep that grid with
+placements of their own. With decap (run Y26 on the release 2.5 layout; release
+2.3's layout in brackets, run Y23b):
 
 =====================  ======================  ======================  ======================
 Case                   Typical                 Fast                    Lane groups (typ/fast)
 =====================  ======================  ======================  ======================
-Virus x 1.25           11.8% (142 mV) [9.6%]   13.9% (183 mV) [13.5%]  7.4-9.3% / 11.0-13.9%
-Sustained workload     9.3% (111 mV) [8.0%]    11.6% (153 mV) [11.8%]  6.0-7.9% / 8.8-11.6%
+Virus x 1.25           9.2% (111 mV) [9.6%]    13.7% (181 mV) [13.5%]  8.4-8.9% / 13.0-13.6%
+Sustained workload     7.6% (92 mV) [8.0%]     11.8% (156 mV) [11.8%]  6.5-7.6% / 9.9-11.8%
 =====================  ======================  ======================  ======================
 
-Only the typical corner's sustained workload meets the target. At the typical
-corner the worst cell is a large clock buffer of the east logic
-(``clkbuf_6_49_0_clk`` at (2785, 1079) um) at the last step of a segment, where
-the events of that run kept the cut ends of pulses (Current in time); the run's
-highest typical peaks elsewhere are 9.3% and 7.9%. At the fast corner the worst
-cell is a leaf clock buffer of lane group 2 in the south-west corner
-(``clkbuf_leaf_10__001577_`` at (38, 59) um), in the strip south of the lowest
-ring macro that this placement filled with the group's registers, and under the
-sustained workload lane group 2 on the south edge.
-At the fast worst the split gives the rail stacks 65.7, TopMetal1 47.9,
-TopMetal2 36.0 and Metal1 28.6 of 201.4 mV (static at the peak bin), since that
-corner lies far from every tap. The levers left are slots in the corridor between the store
+The typical corner meets the target; the fast corner does not. At the fast
+corner under the virus the worst cell is a small cell of the east logic
+(``_192267_`` at (2413, 1255) um) 2.9 um from a ``buf_16`` repair buffer on
+its row, and under the sustained workload an ``inv_4`` of lane group 3 in the
+north-west corner (``_131454_`` at (185, 2041) um) with another ``inv_4`` in
+the row above, on the shared rail. Release 2.3's fast worst was also beside a
+``buf_16`` repair buffer. The levers left are slots in the corridor between the store
 columns, wider top metals within the 70% density, keeping the correction's
 registers off the east edge, and decap or smaller drivers beside the large
 buffers, which changes placement; the chip's decap and package come on top of

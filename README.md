@@ -7,89 +7,93 @@ the lag products into a double-banked visibility store, tracks each site's phase
 against a calibration beacon, and streams phase-corrected visibilities to the imaging
 engine. It is one flat block in IHP SG13G2 at 150 MHz with 24 SRAM macros and 117,007
 synthesized cells, with 32 lanes carrying the channelizer's full 2.5 MS/s (60 cycles a
-sample set). Release 2.4 repairs three faults of the 2.3 RTL (framing errors lost in bursts,
-a loop gain split within a tracker update, and `BIST_EN` dropped next to an access by
-`rst_n`), each with a bench of its own, and lays the block out anew on 2.3's grid, outline,
-macros, pins and limits, with the routed stages' extraction brought to sign-off's; release 2.3
-filled the free sites with decap cells, measured the dynamic supply drop and strengthened the
-grid, release 2.2 added electromigration checks and glitch power, release 2.1 changed the flow,
-and release 1.0 had 16 lanes and 1.25 MS/s.
+sample set). Release 2.5 lays release 2.4's RTL out again with the two layout faults of release
+2.4's layout mended: the south-west strip, farthest from the supply taps, is held to 30% density in
+global placement, the store macros are closed to global routes on Metal4 and Metal5, strong drivers
+keep free sites beside them, `lite_clk`'s tree is balanced for the routed wires, and the routed
+stages read their timing from extraction brought to sign-off's. Release 2.4 repaired three faults
+of the 2.3 RTL (framing errors lost in bursts, a loop gain split within an update, and `BIST_EN`
+dropped next to an access by `rst_n`), each with a bench of its own; release 2.3 filled the free
+sites with decap cells, measured the dynamic supply drop and strengthened the grid, release 2.2
+added electromigration checks and glitch power, release 2.1 changed the flow, and release 1.0 had
+16 lanes and 1.25 MS/s.
 
-![Routed layout of release 2.4](doc/xcorr_layout.png)
+![Routed layout of release 2.5](doc/xcorr_layout.png)
 
-The picture is the routed layout of release 2.4 (3175.20 x 2116.80 um): the ring column on
+The picture is the routed layout of release 2.5 (3175.20 x 2116.80 um): the ring column on
 the west edge, the four lane groups between it and the store, and the visibility store in the
 north-east and south-east corners with the east logic between them.
 
-Release 2.4 is signed off by the sign-off command (runs F16 and F17, SIGNOFF PASS), and every
-project check of `make signoff` passes. Two checks fail on its layout and stand in `tb/pending`:
-the dynamic supply drop misses the specification's 10% at 1.25 times the virus current at the
-fast corner, 13.9%, and under the sustained workload at the fast corner, 11.6% (run Y24b), and
-`make overflow` finds four single wires across store macro edges in the global route after
-repair (run F16). Run Y24b's typical-corner figures, 11.8% and 9.3%, lie at the last step of a
-segment, where the dynamic current of release 2.4 piled the cut ends of pulses; that rule is
-mended, and the run was not made again. A candidate layout that removes the overflow and lowers
-the dynamic drop (L25-1) fails three other checks and is not adopted (Status).
+Release 2.5 is signed off by the sign-off command (runs F20 and F21, SIGNOFF PASS), and every
+project check of `make signoff` passes, as does `make overflow`. The dynamic supply drop meets the
+specification's 10% at the typical corner again (9.2% at 1.25 times the virus, 7.6% sustained)
+and misses it at the fast corner, 13.7% and 11.8% (run Y26), slightly over release 2.3's 13.5%
+and 11.8%; that miss stands in `tb/pending`.
+`make glitch-power` fails its settling rule on this layout: the correction's glitch share moves
+1.03 points between its two windows, against 1 (run G26; 0.96 on release 2.4's layout). That
+check is not on the locked pending list, which the sign-off command holds `tb/pending` to, so the
+miss stands in Status below and in `runs/layout26.rst`.
 
 ## Targets and results
 
-Every figure below comes from the layout of release 2.4 (DEF md5 `735dd4845ff0`, GDS md5
-`501e77cb3e13`), built by commit `a86efcc`. Run F16 is `make signoff` on a clean checkout of
-`a86efcc` with an empty build folder and an empty HOME (`runs/release24.rst`); run F17 is
-`signoff run signoff/xcorr.toml --release` in the same checkout on commit `ebbec8c`, which adds
-F16's record. Runs D24b (`make drc-full`), G24b (`make glitch-power`) and Y24b (`make
-ir-dynamic`) ran in the working build of the same layout (same DEF). The electromigration limits
-are the kit's DC average figures at 105 C (`doc/plan.rst`, section Electromigration).
+Every figure below comes from the layout of release 2.5, L26-2 (DEF md5 `11dd4b8c6691`, GDS md5
+`e96c33c3c996`), built by commit `e2307da`. Run F20 is `make signoff` on a clean checkout of
+`e2307da` with an empty build folder and an empty HOME; run F21 is `signoff run
+signoff/xcorr.toml --release` in the same checkout on a commit that adds F20's record (the same
+record as `runs/signoff.csv` here). Runs D26 (`make drc-full`), G26 (`make glitch-power`) and Y26
+(`make ir-dynamic`), and `make overflow`, ran in the working build of the same layout (same DEF;
+`runs/layout26.rst`). The electromigration limits are the kit's DC average figures at 105 C
+(`doc/plan.rst`, section Electromigration).
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, AXI4-Lite clock | 6.667 ns, 13.333 ns | 6.6665 ns and 13.333 ns in the SDC | F16 |
-| Setup slack, every mode, slow corner, 5% OCV, extracted | >= 0 | +0.065 ns `func` and `bist`, +0.948 ns `shift` | F16 |
-| Hold slack, every mode, fast corner | >= 0 | +0.034 ns | F16 |
-| Sample set, sustained workload (`set_cycles`) | <= 60 cycles | 60 (480 sets in 28,800 cycles at 32 lanes) | F16 |
-| Lane-cycles per sample set | <= 1,920 | 1,920 | F16 |
-| Outline, 1.5:1 at 62% starting utilization, fixed at the 2.0 RTL freeze | 6,721,200 to 6,721,300 um2 | 3175.20 x 2116.80 um, 6,721,263.4 um2; 62.1% at the floorplan | F16, `make check-floorplan` |
-| Synthesized cells (2.0 rule: under 150,000) | <= 210,000 | 117,007 synthesized, 139,301 placed (fill and decap aside) | F16 |
-| Bench on RTL and netlists | every run passes | 15 of 15 on RTL, 22 of 22 gate-level | F16 |
-| RTL coverage, lines and branches | >= 90% | 98.1%, 97.0% | F16 |
-| Mutants caught, all and control | >= 85%, >= 70% | 29 of 30 (96.7%), 17 of 20 (85%) (survivors in `doc/design_review.rst`) | F16 |
-| Project faults planted in the source | each caught | 5 of 5 | F16 |
-| The three 2.3 RTL faults (framing burst, loop gain within an update, `rst_n` during BIST) | each bench fails on 2.3's RTL and passes | fail on 2.3's RTL; pass: 10 of 10 cases, 352 trials of one gain, 0 faults with `bist_done` 5,387 cycles after `rst_n` | F16 (`make framing-burst`, `make loop-gain-update`, `make bist-reset`) |
-| Static IR drop, virus, per rail, sign-off | <= 1.6% at the virus power | 0.473% `VDD`, 0.467% `VSS` (5.67 mV) at 217.0 mW | F16 |
-| Static IR drop at 1.25 times the virus power, simulated power | <= 2% | 0.593% `VDD`, 0.585% `VSS` at 272.0 mW | F16, `make ir-simulated` (`runs/ir_power.rst`) |
-| Static IR drop, sustained workload, simulated power | <= 2% | 0.463% `VDD`, 0.464% `VSS` at 211.0 mW | F16, `make ir-simulated` |
-| Static IR drop, propagated bound (every pin toggling as the timer propagates) | <= 2% sustained, <= 1.6% virus | 1.280%, 1.391% sustained; 1.305%, 1.418% virus | F16, `make ir-sustained` |
-| The virus as the heaviest load, simulated power | virus >= sustained | 6.6 mW above the sustained workload's 211.0 mW | F16, `make ir-simulated` |
-| Power virus switching, every register class | >= random data and workload | 11 of 11 classes | F16, `make activity-classes` (`runs/virus_pattern.rst`) |
-| DRC (kit's main rules, no waiver), LVS | clean | 0 markers, LVS clean with the 132,297 decap cells | F16 |
-| DRC with the kit's extra rules (862 rules) | 0 markers | 0 markers (81 minutes, on the working build's GDS of the same DEF) | D24b |
-| Cells, pins and wires against the plain-fill layout of the same run (frozen check) | no change | 20 of 20 items, no change | F16, `make fill-frozen` |
-| Router and antenna violations, global route overflow | 0 | 0, 0; the global route lists **4 gcell edges at store macro edges with one wire and no capacity**, left to the detailed router (`make overflow` fails on them; in `tb/pending`) | F16, `make overflow` |
-| Macro clock lead (review DR-10) | >= 0.6 ns | 1.057 to 1.475 ns, slow corner | F16, `make clocks` |
-| `lite_clk` insertion against `clk` (review DR-12) | within 0.2 ns | 0.150 ns slow, 0.093 ns fast | F16, `make clocks` |
-| Clock-pin slew, typical corner | <= 150 ps | 119 ps | F16, `make clocks` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest pair 16 um, 0 violations | F16, `make tm2-check` |
-| Flow's slack against sign-off's, finished layout | within 30 ps | within 3 ps in every mode and corner (`runs/flow_correlation.rst`) | F16, `make timing` |
-| Each routed stage's own timing against sign-off's | within 30 ps under 1 ns, port paths too | within 24 ps (the ECO's `shift` setup, 24 ps optimistic); the ECO's setup 13 ps optimistic, its fast hold 11 ps pessimistic | F16, `make stage-timing` |
-| Scan shift and capture, routed netlist | every chain, every bit | 16 chains of 695 to 838; 12 patterns, 159,132 bits | F16 (`make scan-check`, `make scan-capture`) |
-| Memory BIST, routed netlist and RTL | clean passes, faults fail | `bist_done` after 5,387 cycles; both faults raise `bist_fail` | F16 (`make bist-check`, `make bist-rtl`) |
-| Hand-off views against each other and the layout | all ports, places and port timing | 14 of 14 checks; model within 9.6 ps of the timer (taken with the other inputs as the model writer holds them), and at most 15.2 ps above it with quiet inputs | F16, `make check-views` |
-| Electromigration of the grid, every layer and via, 1.25 times the virus and sustained | <= 100% of the kit's limit | worst 45.1% (Metal1 under the north-west `VDD` tap's feeder), 26.9% Metal5, 12.7% TopMetal1, 8.5% Via1 to Via4; taps 34.2 to 54.6 mA `VDD`, 38.2 to 57.2 mA `VSS` | F16, `make em-grid` (`runs/em.rst`) |
-| Electromigration of the signal and clock nets, virus activity | <= 100% of the kit's limit | worst 51.4% (a macro clock trunk) | F16, `make em-signal` |
-| Power with glitches, typical corner (timed simulation) | reported | virus 266.3 mW (glitches 18.2%), sustained 254.7 mW (17.1%); the function rule passes (no output toggles otherwise, no net unknown a period longer than without delays) | G24b, `make glitch-power` |
-| Static IR drop with glitches, 1.25 times the virus and sustained | <= 2% | 0.786% `VDD`, 0.713% `VSS` at 332.9 mW; 0.607%, 0.554% at 254.7 mW | G24b |
-| The virus as the heaviest load, with glitches | virus >= sustained | 11.6 mW above the sustained workload | G24b |
-| Electromigration at the power with glitches | <= 100% | grid 57.8% (Metal1 at 1.25 times the virus), signal 51.4%; taps 41.8 to 67.0 mA on `VDD`, 46.7 to 70.8 mA on `VSS` | G24b |
-| Decap between the rails (reported) | reported | 132,297 cells, 1.541 mm2, 4.24 nF typical, 4.41 nF fast; 1.30 nF in the lane groups | Y24b, `make decap-report` |
-| Peak effective dynamic drop, 1.25 times the virus with glitches, with decap | <= 10% of the corner's supply | **fast 13.9% (183.3 mV), missed**, at a leaf clock buffer of lane group 2 in the south-west corner; typical 11.8% (142.0 mV) at a clock buffer of the east logic at a segment's last step, where the events of release 2.4 piled cut pulses (the run's highest peak elsewhere is 9.3%, lane group 2; not a run of the mended rule); lane groups 7.4 to 9.3% and 11.0 to 13.9% | Y24b, `make ir-dynamic` |
-| Peak effective dynamic drop, sustained workload with glitches, with decap | <= 10% of the corner's supply | **fast 11.6%, missed**, in lane group 2 on the south edge; typical 9.3% at the same segment's last step as above (7.9% elsewhere) | Y24b |
-| Dynamic drop method: charge per region against the power analysis | within 2% | within 0.72% in every region, case and corner | Y24b |
-| Dynamic drop method: RC step, zero capacitance, peaks at the clock arrivals, unread inputs | each passes and fails on a bad input | all pass (RC step 0.183%, zero capacitance 0.0000 uV, peaks at the clock arrivals, 24 of 24 inputs); the run without delays fails the peak check, as it must; the layer split adds up to the drop at all 18 cell rails; the half time step moves segment 0's peak 5.9%, where a segment's last step held cut pulses (1.2% with the mended rule, run Y25 on layout L25-1) | Y24b |
-| Whole sign-off from a clean checkout | SIGNOFF PASS | SIGNOFF PASS, 30 passed, 4 not applicable; every project check passed | F16 |
-| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 passed, 3 not applicable; record 20 of 20 (56 minutes, beside runs D24b, G24b and Y24b) | F17 |
+| Core clock, AXI4-Lite clock | 6.667 ns, 13.333 ns | 6.6665 ns and 13.333 ns in the SDC | F20 |
+| Setup slack, every mode, slow corner, 5% OCV, extracted | >= 0 | +0.157 ns `func` and `bist`, +0.553 ns `shift` | F20 |
+| Hold slack, every mode, fast corner | >= 0 | +0.045 ns | F20 |
+| Sample set, sustained workload (`set_cycles`) | <= 60 cycles | 60 (480 sets in 28,800 cycles at 32 lanes) | F20 |
+| Lane-cycles per sample set | <= 1,920 | 1,920 | F20 |
+| Outline, 1.5:1 at 62% starting utilization, fixed at the 2.0 RTL freeze | 6,721,200 to 6,721,300 um2 | 3175.20 x 2116.80 um, 6,721,263.4 um2; 62.1% at the floorplan | F20, `make check-floorplan` |
+| Synthesized cells (2.0 rule: under 150,000) | <= 210,000 | 117,007 synthesized, 139,420 placed (fill and decap aside) | F20 |
+| Bench on RTL and netlists | every run passes | 15 of 15 on RTL, 22 of 22 gate-level | F20 |
+| RTL coverage, lines and branches | >= 90% | 98.1%, 97.0% | F20 |
+| Mutants caught, all and control | >= 85%, >= 70% | 29 of 30 (96.7%), 17 of 20 (85%) (survivors in `doc/design_review.rst`) | F20 |
+| Project faults planted in the source | each caught | 5 of 5 | F20 |
+| The three 2.3 RTL faults (framing burst, loop gain within an update, `rst_n` during BIST) | each bench fails on 2.3's RTL and passes | pass (their failure on 2.3's RTL: run F16): 10 of 10 cases, 352 trials of one gain, 0 faults with `bist_done` 5,387 cycles after `rst_n` | F20 (`make framing-burst`, `make loop-gain-update`, `make bist-reset`) |
+| Static IR drop, virus, per rail, sign-off | <= 1.6% at the virus power | 0.50% `VDD` (6.02 mV), 0.46% `VSS` at 218.3 mW | F20 |
+| Static IR drop at 1.25 times the virus power, simulated power | <= 2% | 0.627% `VDD`, 0.576% `VSS` at 273.6 mW | F20, `make ir-simulated` (`runs/ir_power.rst`) |
+| Static IR drop, sustained workload, simulated power | <= 2% | 0.490% `VDD`, 0.459% `VSS` at 212.3 mW | F20, `make ir-simulated` |
+| Static IR drop, propagated bound (every pin toggling as the timer propagates) | <= 2% sustained, <= 1.6% virus | 1.431%, 1.501% sustained; 1.462%, 1.525% virus | F20, `make ir-sustained` |
+| The virus as the heaviest load, simulated power | virus >= sustained | 6.6 mW above the sustained workload's 212.3 mW | F20, `make ir-simulated` |
+| Power virus switching, every register class | >= random data and workload | 11 of 11 classes | F20, `make activity-classes` (`runs/virus_pattern.rst`) |
+| DRC (kit's main rules, no waiver), LVS | clean | 0 markers, LVS clean with the 131,780 decap cells | F20 |
+| DRC with the kit's extra rules (862 rules) | 0 markers | 0 markers (58 minutes, on the working build's GDS of the same DEF) | D26 |
+| Cells, pins and wires against the plain-fill layout of the same run (frozen check) | no change | 20 of 20 items, no change | F20, `make fill-frozen` |
+| Router and antenna violations, global route overflow | 0 | 0, 0, 0 (no entry in the global route after repair, in any region) | F20, `make overflow` |
+| Macro clock lead (review DR-10) | >= 0.6 ns | 0.920 to 1.559 ns, slow corner | F20, `make clocks` |
+| `lite_clk` insertion against `clk` (review DR-12) | within 0.2 ns | 0.064 ns slow, 0.075 ns typical, 0.055 ns fast | F20, `make clocks` |
+| Clock-pin slew, typical corner | <= 150 ps | 110 ps | F20, `make clocks` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | closest pair 16 um, 0 violations | F20, `make tm2-check` |
+| Flow's slack against sign-off's, finished layout | within 30 ps | within 2 ps in every mode and corner (`runs/flow_correlation.rst`) | F20, `make timing` |
+| Each routed stage's own timing against sign-off's | within 30 ps under 1 ns, port paths too | within 13 ps (the ECO's `func` setup, 13 ps optimistic); the final summary within 3 ps | F20, `make stage-timing` |
+| Scan shift and capture, routed netlist | every chain, every bit | 16 chains of 695 to 838; 12 patterns, 159,132 bits | F20 (`make scan-check`, `make scan-capture`) |
+| Memory BIST, routed netlist and RTL | clean passes, faults fail | `bist_done` after 5,387 cycles; both faults raise `bist_fail` | F20 (`make bist-check`, `make bist-rtl`) |
+| Hand-off views against each other and the layout | all ports, places and port timing | 14 of 14 checks; model within 10.4 ps of the timer (taken with the other inputs as the model writer holds them), and at most 12.5 ps above it with quiet inputs | F20, `make check-views` |
+| Electromigration of the grid, every layer and via, 1.25 times the virus and sustained | <= 100% of the kit's limit | worst 33.0% (Metal1 at (1508, 148) um), 27.0% Metal5, 12.9% TopMetal1, 7.5 to 11.3% vias; taps 34.8 to 53.3 mA `VDD`, 38.7 to 58.0 mA `VSS` | F20, `make em-grid` (`runs/em.rst`) |
+| Electromigration of the signal and clock nets, virus activity | <= 100% of the kit's limit | worst 45.5% (a ring macro clock trunk) | F20, `make em-signal` |
+| Power with glitches, typical corner (timed simulation) | reported | virus 265.8 mW (glitches 17.6%), sustained 254.5 mW (16.5%); the function rule passes (no output toggles otherwise, no net unknown a period longer than without delays); **the settling rule fails**: the correction's glitch share moves 1.03 points between the two windows, limit 1 | G26, `make glitch-power` |
+| Static IR drop with glitches, 1.25 times the virus and sustained | <= 2% | 0.740% `VDD`, 0.694% `VSS` at 332.3 mW; 0.573%, 0.536% at 254.5 mW | G26 |
+| The virus as the heaviest load, with glitches | virus >= sustained | 11.3 mW above the sustained workload | G26 |
+| Electromigration at the power with glitches | <= 100% | grid 39.1% (Metal1 at 1.25 times the virus), signal 45.5%; taps 42.3 to 64.4 mA on `VDD`, 47.0 to 71.1 mA on `VSS` | G26 |
+| Decap between the rails (reported) | reported | 131,780 cells, 1.536 mm2, 4.23 nF typical, 4.40 nF fast; 1.14 nF in the lane groups | Y26, `make decap-report` |
+| Peak effective dynamic drop, 1.25 times the virus with glitches, with decap | <= 10% of the corner's supply | typical 9.21% (110.5 mV); **fast 13.71% (180.9 mV), missed**, at a weak cell 2.9 um from a `buf_16` repair buffer in the east logic (release 2.3: 9.57% and 13.55%); lane groups 8.4 to 8.9% and 13.0 to 13.6% | Y26, `make ir-dynamic` |
+| Peak effective dynamic drop, sustained workload with glitches, with decap | <= 10% of the corner's supply | typical 7.64%; **fast 11.81% (155.9 mV), missed**, at an `inv_4` of lane group 3 in the north-west corner (release 2.3: 7.99% and 11.81%, 155.8 mV) | Y26 |
+| Dynamic drop method: charge per region against the power analysis | within 2% | within 0.73% in every region, case and corner | Y26 |
+| Dynamic drop method: RC step, zero capacitance, peaks at the clock arrivals, unread inputs, segment ends | each passes and fails on a bad input | all pass (RC step 0.183%, zero capacitance 0.0000 uV, peaks at the clock arrivals, 24 of 24 inputs, pulses at segment ends exact); the run without delays fails the peak check, as it must; the layer split adds up to the drop at all 18 cell rails; the half time step moves segment 0's peak 0.37% | Y26 |
+| Whole sign-off from a clean checkout | SIGNOFF PASS | SIGNOFF PASS, 30 passed, 4 not applicable; every project check passed | F20 |
+| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 passed, 3 not applicable; record 20 of 20 (41 minutes, beside runs D26 and Y26) | F21 |
 
 The sign-off command's figures are in `runs/signoff.csv` (written by its `--record` in run
-F16). The project's own checks are make targets; `make signoff` runs them after
+F20). The project's own checks are make targets; `make signoff` runs them after
 the sign-off command.
 
 ## Building and testing
@@ -175,67 +179,59 @@ runs the reference model and the project's scripts; the dynamic-drop solver also
 
 ## Status
 
-Closed for release 2.4: the three RTL faults, each with a bench that fails on 2.3's RTL and
-passes on 2.4's; SIGNOFF PASS from a clean checkout and with `--release`; every project check
-of `make signoff`; the kit's whole DRC deck with no marker; and `make glitch-power`, whose
-function rule failed on the 2.3 layout and passes on this one. The repairs went into one new
-layout run of the whole flow, not an ECO, so no ECO or metal-change script was written. The
-flow took four changes on the way (`runs/release24.rst`): the west stream's batch counter and
-framing-error toggles are held at the stream's mouth through global placement; wires that the
-global route lays across a macro's edge with no capacity are left to the detailed router,
-which must then end clean; the routed stages scale the layout tool's extracted capacitance by
-0.946 to sign-off's extractor (the first layout, L24-4, failed `make stage-timing` with the
-ECO's setup 0.100 ns below sign-off's); and the ECO reads its constraints again before its
-closing summary. The view check now takes the timer's port figures with the other inputs as
-the timing model's writer holds them, at the end of their transition axis (L24-4 failed `make
-check-views` on two read address bits, where the model is up to 15 ps pessimistic).
+Closed for release 2.5: the global-route overflow of release 2.4's layout, with `make overflow`
+passing; the dynamic supply drop at the typical corner, 9.2% at 1.25 times the virus and 7.6% sustained (run Y26; release 2.4's layout read 11.8% and 9.3% with the old end-bin rule); SIGNOFF PASS from a clean checkout and with `--release`; every
+project check of `make signoff`; and the kit's whole DRC deck with no marker. The RTL,
+testbench, grid, outline, macros, pins and limits are release 2.4's; placement, trees and
+routing are new, from one layout run of the whole flow (no ECO or metal-change script was
+written for it). The flow's changes (`runs/layout25.rst`, `runs/layout26.rst`):
+
+- Global placement holds the strip south of the lowest ring macro, farthest from the supply
+  taps, to 30% density; release 2.4's layout filled it to 56% with lane group 2's registers,
+  which held its worst dynamic drop at the fast corner.
+- The store macros are closed to global routes on Metal4 and Metal5, and the routing stage
+  stops on any overflow after repair (release 2.4 passed four wires over macro edges on to the
+  detailed router).
+- Strong drivers keep four free sites on their right in every legalisation; the candidate
+  layout L25-1 had its worst dynamic drop at two abutted `sg13g2_inv_4`.
+- `lite_clk`'s tree is built 0.08 ns past `clk`'s mean insertion on the tree's estimates,
+  because routing lengthens the large tree more (L25-1 failed `make clocks` at 0.251 ns).
+- The routed stages' timing summaries bring the layout tool's extraction to sign-off's net by
+  net, by size, and the final summary reads OpenROAD's extraction as sign-off does (L25-1 failed
+  `make stage-timing` with its `shift` setup 40 ps optimistic); the ECO's repair takes the
+  scale of the 20 to 90 fF nets and aims 0.10 ns above zero (a first layout of this flow ended
+  at +0.005 ns at sign-off on a path that the repair's view read +0.146 ns).
 
 Open, and known:
 
-- The dynamic supply drop misses its target of 10% of the corner's supply at the fast corner
-  (`make ir-dynamic`, run Y24b, `runs/release24.rst`): 13.9% at 1.25 times the virus current
-  with glitches, at a leaf clock buffer of lane group 2 in the south-west corner
-  (`clkbuf_leaf_10__001577_` at (38, 59) um), and 11.6% under the sustained workload; release
-  2.3's layout read 13.5% and 11.8% (run Y23b). The strip south of the lowest ring macro, where
-  that cell sits, is the place farthest from the supply taps; this placement filled it with
-  lane group 2's registers (43% of its cell area), where release 2.3's held the csr and the
-  tracker (`runs/layout25.rst`). The miss stands in `tb/pending`.
-- Run Y24b's typical-corner figures (11.8% under the virus, 9.3% sustained, at the clock buffer
-  `clkbuf_6_49_0_clk`) lie at the last step of a segment. The events step of release 2.4 kept
-  the part of a pulse past a segment's end in its last 10 ps bin, which there held 9.8 to 11.1 mA
-  of that buffer against 1.9 mA in its own pulses. The step now leaves those parts out and checks
-  the rule on every run (commit `bf42031`). Y24b's highest peaks elsewhere are 9.3% and 7.9%;
-  `make ir-dynamic` was not run again on this layout with the mended rule, so those two are
-  readings of the old run, not figures of a new one. Release 2.3's figures were made with the
-  old rule too, and whether its worst cells lay at a segment's end was not checked.
-- The global route after repair lists four gcell edges with one wire each and no capacity, all
-  at store macro edges, and `make overflow` fails on them (in `tb/pending`). Each net runs over
-  a store macro, where Metal5 is open between the macro's straps, and reaches a pin in the row
-  beside it through the macro's edge gcell, which has no vertical capacity. The detailed router
-  routes them without violation.
-- A candidate layout mends both at their causes and is not adopted. Commit `e323e30` holds the
-  south-west strip to 30% density through global placement, closes the store macros to global
-  routes on Metal4 and Metal5 and stops the routing stage on any overflow again. Its layout,
-  L25-1, has no overflow, passes the sign-off command on a clean checkout (run F18, setup
-  +0.047 ns, hold +0.009 ns) and the whole DRC deck (run D25), and reads 9.5% typical and 13.7%
-  fast under the virus and 7.2% and 10.7% sustained (run Y25, with the mended rule). But `make
-  clocks` fails on it (`lite_clk` 0.251 ns from `clk` at the slow corner, limit 0.2 ns), `make
-  stage-timing` fails (the ECO's `shift` setup 40 ps over sign-off's, limit 30 ps), which would
-  fail `make test`, and `make glitch-power` fails its function rule (a tracker net unknown
-  7,127 ps longer with delays, limit 6,667 ps). Its fast corner stays over release 2.3's figure
-  by 1.6 mV, at two abutted repair inverters of lane group 1. Commit `bc4bd61` takes the flow
-  back to release 2.4's scripts; `e323e30` is the commit at which L25-1 runs
-  (`runs/layout25.rst`).
-- The routed stages scale the layout tool's extracted capacitance by one factor, 0.946, the
-  inverse of its median excess over sign-off's extractor on the first 2.4 layout. The excess
-  falls with net size (9% at 2 to 4 fF, under 1% above 64 fF), which the factor cannot follow,
-  so the ECO reads the functional worst path up to 17 ps pessimistic and the `shift` worst
-  path up to 24 ps optimistic against the 30 ps that `make stage-timing` allows, and reads
-  setup 13 ps optimistic on the release layout. A changed layout or rules file needs the
-  factor measured again (`runs/flow_correlation.rst`).
-- With the ECO repairing on the scaled extraction, sign-off's setup slack is +0.065 ns, where
-  the first 2.4 layout, repaired on the unscaled extraction, had +0.160 ns.
-- The timing model's setup on the AXI4-Lite read address is up to 15.2 ps (slow corner)
+- `make glitch-power` fails its settling rule (run G26): the correction's share of glitch
+  power is 24.76% in the reported window and 25.79% in the next, 1.03 points apart against the
+  rule's 1. Its power without delays is the same in both windows (6.86 and 6.88 mW); the
+  windows carry different data, and the glitches follow the data. The same figure was 0.96
+  on release 2.4's layout and 0.18 on L25-1. The function rule passes (the most, 6,287 ps,
+  against 6,667). The check is not on the locked pending list, and the sign-off command's
+  lock refuses a `tb/pending` row for it ("1 pending rows are not on the locked list:
+  glitch-power"), so the miss stands here and in `runs/layout26.rst` only.
+- The function rule of `make glitch-power` adds up a net's unknown time over the whole window.
+  On a net that is unknown in many stretches, small differences add up: L25-1's failure
+  (7,127 ps on a CORDIC XOR) was 16 stretches each starting and ending 3.2 to 3.7 ns later with
+  delays, and three short ones, with none ending a period late (probe P26). Release 2.3's
+  failure was on the same datapath. The rule is unchanged.
+- The dynamic supply drop misses its 10% target at the fast corner (run Y26, in `tb/pending`):
+  13.71% (180.9 mV) at 1.25 times the virus, at `_192267_`, a weak cell of the east logic 2.9 um
+  left of `rebuffer37100`, a `buf_16` repair buffer on the same row; and 11.81% (155.9 mV) under
+  the sustained workload, at an `inv_4` of lane group 3 in the north-west corner with another
+  `inv_4` in the row above, on the shared rail. Release 2.3's layout read 13.55% (178.8 mV) and
+  11.81% (155.8 mV), release 2.4's 13.89% and 11.59%, so the virus lies 2.1 mV over release
+  2.3's figure and the sustained workload 0.1 mV over it and 2.9 mV over release 2.4's. The
+  strong drivers' free sites lie on their right only and within a row only.
+- The routed stages' net-by-net scale is a table measured on one layout (L25-1) against one
+  rules file; a changed rules file or a much changed layout needs it measured again
+  (`scripts/extractor_ratio.py`). The ECO's repair still times on one scale (0.98) and its own
+  selection of nets, and on L26-2 it read +0.167 ns where sign-off reads +0.157 ns.
+- The ECO's hold repair added 1,004 buffers on L26-2 (6 endpoints under zero, the rest under
+  the 0.05 ns margin), after its clock-slew step moved the arrivals.
+- The timing model's setup on the AXI4-Lite read address is up to 12.5 ps (slow corner)
   above the block's own with quiet neighbours, because the model writer characterizes each
   input with every other input at its slowest transition. That errs on the safe side at the
   chip. `make check-views` compares the model with the timer set the same way, and fails a
@@ -243,8 +239,6 @@ Open, and known:
 - The placement stage holds 18 registers (`u_ingress.boundary_batch`, the framing toggles)
   at fixed points by the ring column through global placement. That serves this floorplan; a
   changed floorplan or port row needs those points checked again.
-- Hold at the fast corner is +0.028 ns (2.3: +0.044 ns), on the tracker's phasor to the
-  correction's scan input.
 - The grid attempts of release 2.3 were judged before routing by a static solve with the first
   layout's currents matched by instance name, so repair buffers named anew drew nothing there.
 - The grid analysis joins the decap cells' supply pins to the rails as a network of their own
@@ -263,8 +257,8 @@ Open, and known:
 - The SDF-timed runs report hold-check violations at the SRAMs (report only; on the first
   2.3 layout 8,327 at the typical corner and 392,211 at the fast corner in the virus dumps),
   where sign-off's hold at the fast corner passes; not traced. In the glitch windows of run
-  G24b the SRAM models' placeholder hold checks of 1 ns flag 2,061 (virus) and 2,420
-  (sustained) events, each with at least 857 ps of margin where the SDF asks for 518 to
+  G26 the SRAM models' placeholder hold checks of 1 ns flag 2,863 (virus) and 3,702
+  (sustained) events, each with at least 781 ps of margin where the SDF asks for 518 to
   649 ps.
 - `make test` took 35 minutes in CI at the last landed stop (2,128 s, on this layout). A
   rehearsal of commit `fbe7d5f` on a clean clone with an empty HOME (`.ci/run`, run CI26)
@@ -283,9 +277,9 @@ Open, and known:
 - Reading the constraints of three modes at six scenes takes about 47 s, and the stages
   now do it five times, so the flow takes about 5 minutes longer than in release 2.0.
 - Sign-off's power and `make ir-simulated` leave glitches out; `make glitch-power` measures
-  them (18.2% of the virus, 17.1% of the sustained workload on this layout) but stays
+  them (17.6% of the virus, 16.5% of the sustained workload on this layout) but stays
   outside CI and `make signoff`, since its timed simulations take about 90 minutes (run
-  G24b, beside other work). It charges every
+  G26, beside other work). It charges every
   glitch as a full transition, so its figures err high; it is at the typical corner only;
   the simulator does not apply the SDF's SRAM setup and hold checks, so the script holds
   each SRAM violation to the SDF's limit itself; and the settling rule (each unit's glitch
@@ -308,7 +302,7 @@ Open, and known:
   smallest via, and leaves scan shift and BIST activity, cell-internal Metal1, contacts and
   the macros' insides unchecked. Neither runs in CI: the grid check needs sign-off's IR
   output, and the signal check the gate-level virus window (`runs/em.rst`).
-- The clock tree leaves four leaf buffers (`clknet_leaf_340_clk`, `_345_`, `_453_`, `_534_`)
+- The clock tree leaves four leaf buffers (`clknet_leaf_390_clk`, `_393_`, `_427_`, `_489_`)
   with no load.
 - The lane array holds 0.942 of the groups' 0.947 mm2, so lane group 3 sits in the
   north-west corner above the ring column, with about 1 ns less slack on its drain than
@@ -319,6 +313,27 @@ Open, and known:
   it (`doc/integration.rst`).
 
 ## Release notes
+
+### Release 2.5
+
+Release 2.5 is release 2.4's RTL, testbench, grid, outline, macros, pins and limits on a new
+layout, L26-2, built by commit `e2307da` (runs F20 and F21; later commits add records, maps and
+documents). It mends the two faults of release 2.4's layout at their causes: the strip south of
+the lowest ring macro is held to 30% density in global placement, so that no lane group's
+registers land at the place farthest from the supply taps, and the store macros are closed to
+global routes on Metal4 and Metal5, so that no route reaches a pin beside a macro through the
+macro's edge, with the routing stage stopping on any overflow again. A first layout of those two
+changes (L25-1, commit `e323e30`) failed `make clocks`, `make stage-timing` and the function rule
+of `make glitch-power`; this flow balances `lite_clk` for the routed wires, reads the routed
+stages' timing from extraction brought to sign-off's net by net (and OpenROAD's own for the final
+summary), repairs the ECO on a truer scale with 0.10 ns of margin, and keeps free sites beside
+strong drivers. The global route has no overflow, the typical corner meets the dynamic drop's 10% again (9.2%
+and 7.6%, run Y26), and the fast corner reads 13.7% and 11.8%, still over the target and slightly
+over release 2.3's figures (`tb/pending`). `make glitch-power`'s function rule passes, and its settling
+rule fails by 0.03 points on the correction (Status). To rebuild it, check out the release commit
+with the installed tools and kit and run `make signoff` (about 2 hours on 15 cores beside other
+work), then `make drc-full`, `make -j4 glitch-power` and `make ir-dynamic` (with
+`IR_DYNAMIC_PYTHON` naming a Python with SciPy).
 
 ### Release 2.4
 

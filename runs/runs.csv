@@ -135,3 +135,4 @@ P26,probe on L25-1's netlist (t31 build): the sustained window run timed and wit
 P27,probe on a clone of e2307da: tb/pending with a glitch-power row beside the locked rows; signoff run --only lock: FAIL (1 pending rows are not on the locked list: glitch-power),probe,not applicable,not applicable,not applicable,not applicable,not applicable,not applicable
 F21,b098adb in the F20 checkout (e2307da and F20's record; a commit of that checkout only); signoff run --release: SIGNOFF PASS 31 passed; record 20 of 20 (41 min beside D26 and Y26),release sign-off,0.157 (func) 0.553 (shift),0.000,0.045,0,0,2019621
 Y26,layout L26-2 in the working build (from scratch after make ir-simulated; events of bf42031); make ir-dynamic: FAIL at the fast corner; virus typical 9.21% (110.5 mV) fast 13.71% (180.9 mV); sustained typical 7.64% fast 11.81% (155.9 mV); fast worst _192267_ (east logic; 2.9 um from buf_16 rebuffer37100) and _131454_ (inv_4 of lane group 3; another inv_4 on the shared rail); proofs pass; charge within 0.73%; half step 0.37%; power model PASS (make check-views after it),dynamic drop,0.157 (func),0.000,0.045,0,0,2019621
+CI27,147eed4 clean clone with an empty HOME; .ci/run (make test): 23 passed 0 failed in 1661 s (27.7 min; flow 517 s; layout DEF 11dd4b8c6691 as L26-2),CI rehearsal,0.157 (func) 0.553 (shift),0.000,0.045,0,0,2019621

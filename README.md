@@ -260,10 +260,10 @@ Open, and known:
   G26 the SRAM models' placeholder hold checks of 1 ns flag 2,863 (virus) and 3,702
   (sustained) events, each with at least 781 ps of margin where the SDF asks for 518 to
   649 ps.
-- `make test` took 35 minutes in CI at the last landed stop (2,128 s, on this layout). A
-  rehearsal of commit `fbe7d5f` on a clean clone with an empty HOME (`.ci/run`, run CI26)
-  gave 23 passed and 0 failed in 31 minutes, over the 30-minute aim: the flow took 481 s,
-  and most of the rest is the sign-off command's routing check on the decap-filled layout.
+- `make test` took 32 minutes in CI at the last landed stop (1,911 s, on release 2.4's
+  layout). A rehearsal of commit `147eed4` on a clean clone with an empty HOME (`.ci/run`,
+  run CI27) gave 23 passed and 0 failed in 27.7 minutes (1,661 s): the flow took 517 s, and
+  most of the rest is the sign-off command's routing check on the decap-filled layout.
 - Four mutants survive the sign-off command's mutant run, within its bars. One (an
   ingress term of `s_axis_tready`) is equivalent, one (bit 10 of `FRAMES`) needs 1,024
   frames, far beyond the bench's time, and two (the BIST compare enable and the tracker's
